@@ -1,0 +1,103 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, in three passes by reading only:
+ordinary operation, limits and mode changes, and budgets. Each finding below was shown with a concrete
+failing case. The plan now carries the fix, and the last column names the testbench run (``+test=NAME``,
+tests/cases/NAME) or the layout run that covers it. A run that has not been made yet is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Pointer 20, a taken redirect names slot 7 and the pointer becomes 8. The fetch in the next cycle is
+       hashed with the old state but would carry identifier 20, so a later redirect for it restores
+       wrong-path folds, and every later fold update removes groups that were never added.
+     - high
+     - The fetch in the cycle after a redirect is answered with ``pred_hit`` low and carries the pointer
+       that the redirect produces.
+     - ``redirect``: a redirect, a fetch in the next cycle, and a second redirect naming that fetch's
+       identifier
+   * - DR-2
+     - A core reset in mid-traffic, then a redirect naming a pre-reset identifier. The slot holds stale or
+       unknown contents over a cleared buffer, so the folds stay wrong and ``pred_hit`` goes unknown in
+       four-state simulation.
+     - high
+     - The ring is never swept. Each slot has a valid bit that reset clears and a save sets, and a redirect
+       to an invalid slot keeps the current history.
+     - ``reset_core`` and the four-state run on it
+   * - DR-3
+     - A prediction with identifier 7, then 32 history updates wrap a 5-bit pointer back to 7, and the
+       redirect keeps the current state, 128 bits ahead.
+     - medium
+     - Six-bit identifier and pointer compared in all six bits, so 32 updates in flight restore the slot
+       and 0 keep the state.
+     - ``redirect``: exactly 32 and exactly 0 updates between a prediction and its redirect
+   * - DR-4
+     - A fetch reads a row before the init sweep has cleared it, so its metadata is unknown and its
+       resolve writes unknown values into the tables.
+     - medium
+     - During the sweep, predictions are forced to the base table with confidence 0 and every useful bit
+       1, with ``pred_hit`` low and target 0.
+     - ``init`` and the four-state run on it
+   * - DR-5
+     - A fetch block at 0x7F00_1000 with its branch at 0x7F00_103C. The prediction reads base entry 0x000,
+       while an update from the branch address trains entry 0x00F, so a base target is never learned.
+     - medium
+     - The resolve port carries ``resolve_addr``, the fetch-block address of the prediction.
+     - ``base``
+   * - DR-6
+     - A redirect's ring read is sampled on the edge that writes the save of the same slot, and the macro
+       returns the contents from 32 updates earlier.
+     - medium
+     - Plain saves are written in the cycle their update is applied, and a restore whose slot was written
+       on its read edge takes the bypass register.
+     - ``redirect``: a redirect naming the most recent identifier at every cycle offset from its save
+   * - DR-7
+     - A branch resolves every cycle into table 1, whose write port is never free, so an aging sweep that
+       waits for free cycles never ends.
+     - medium
+     - After three blocked cycles on a row the sweep takes the port for one cycle, and the update's write
+       is dropped and counted.
+     - ``aging``
+   * - DR-8
+     - The core raises its acknowledge, then ``rst_n`` falls and clears it after the port sampled it, so
+       ``cfg_ack`` rises with cleared data and a write is acknowledged and then erased.
+     - medium
+     - The core-in-reset flag is synchronized to ``cfg_clk``. An acknowledge seen with it set is discarded
+       and the request is issued again after the reset.
+     - ``regs``: a core reset at every phase of a read and of a write
+   * - DR-9
+     - 176 by 117 um gives (5,300 + 5,005) / 20,592 = 50.0%, and cell area grows 8 to 24% from the scan
+       netlist to routing.
+     - medium
+     - Utilization is defined on the routed design, 52% within one point, and the core is fixed from the
+       first full pass.
+     - open: the utilization script on the first routed run
+   * - DR-10
+     - With 100 to 120 ps for the clock gate and leaves, a gate's clock pin leads its flops by 60 to 80 ps,
+       and macros taken early lead by a further 30 to 45 ps, so skew over every sink is 60 to 120 ps.
+     - medium
+     - Skew is taken over flop clock pins. The macro clock advance has its own limit of 40 ps, and gate
+       enable setup is timed against the gate's earlier clock.
+     - open: the skew and insertion script at SS and FF on the first routed run
+   * - DR-11
+     - The modelled pin driver adds about 40 ps at SS, so 120 + 80 + 120 + 39 = 359 ps exceeds the 350 ps
+       insertion limit.
+     - medium
+     - The budget gives 40 ps to the driver and first buffer, uses SLVT trunk and H-tree buffers, and keeps
+       20 ps in reserve.
+     - open: the insertion script, farthest sink at SS
+   * - DR-12
+     - Sign-off holds port registers within max(5% of 1,176 ps, 30 ps) = 58.8 ps of the mean arrival, and a
+       tree from 235 to 315 ps with a mean near 250 ps fails the north-edge output flops.
+     - medium
+     - Port registers within 40 ps of the mean at SS and FF, with the north and south edge registers
+       balanced in the tree design.
+     - open: sign-off's clocks check and the port-register report

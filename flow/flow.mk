@@ -1,0 +1,29 @@
+# Tarvos-ITP physical flow
+
+FLOW_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_ROOT := $(abspath $(FLOW_MK_DIR)/..)
+FLOW_VARIANT ?= base
+FLOW_WORK := $(FLOW_ROOT)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/tarvos_itp/$(FLOW_VARIANT)
+
+ORFS := $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_MK_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT)
+
+.PHONY: synth floorplan place place-report check-placement
+
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+	$(MAKE) --no-print-directory -f $(FLOW_MK_DIR)/flow.mk place-report
+
+place-report:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/place_report.tcl RUN_LOG_NAME_STEM=3_7_place_report
+
+check-placement:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_placement.tcl RUN_LOG_NAME_STEM=3_8_check_placement \
+	  PLACED_ODB=$(FLOW_RESULTS)/3_place.odb
