@@ -211,7 +211,8 @@ Init sweep
 ^^^^^^^^^^
 
 Let c0 be the first cycle out of core reset, or the cycle after the one in which the core carries out an
-init command. A fetch presented in cycle f with f + 2 <= c0 + 128 gets a forced prediction: ``pred_hit``
+init command. A fetch presented in cycle f whose rows are read from cycle c0 to c0 + 128
+(c0 <= f + 2 <= c0 + 128) gets a forced prediction: ``pred_hit``
 low, ``pred_target`` 0, and in ``pred_meta`` provider 0, alternate 0, confidence 0, alternate-differs 0 and
 every useful bit 1. Its indices, tags and checkpoint identifier are as usual. ``pred_ready`` in cycle k is
 high exactly when a fetch presented in cycle k - 5 would not be forced, so it rises in cycle c0 + 132 and
@@ -273,8 +274,8 @@ Register port
 -------------
 
 A request is made by raising ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``, and holding them
-until ``cfg_ack`` is high for one cycle. ``cfg_rdata`` carries the read data in that cycle and keeps it
-until the next acknowledge. The next request may be presented in the cycle of ``cfg_ack``.
+until ``cfg_ack`` is high for one cycle. ``cfg_rdata`` carries the read data (0 for a write) in that
+cycle and keeps it until the next acknowledge. The next request may be presented in the cycle of ``cfg_ack``.
 
 Port state machine
 ^^^^^^^^^^^^^^^^^^
@@ -308,8 +309,8 @@ into the ``cfg_clk`` domain. In each ``cfg_clk`` cycle:
 
 The core (``clk`` domain) synchronizes ``req`` with two flops (``req_sync``) and keeps an acknowledge level
 ``ack`` and read data ``rdata``. In a core cycle with ``req_sync`` high and ``ack`` low it carries out the
-access (a read takes the register's value in that cycle into ``rdata``, a write takes effect at the edge)
-and raises ``ack``. In a cycle with ``req_sync`` low and ``ack`` high it drops ``ack``. The core reset clears
+access (a read takes the register's value in that cycle into ``rdata``, a write takes effect at the edge and clears
+``rdata``) and raises ``ack``. In a cycle with ``req_sync`` low and ``ack`` high it drops ``ack``. The core reset clears
 ``req_sync``, ``ack`` and ``rdata``.
 
 Outcomes around resets

@@ -34,8 +34,8 @@ supported by the same RTL, and every width below follows from ``N``.
      - 141
      - metadata width, 18N + 2PW + 9 (123 at N = 6, 161 at N = 8)
    * - ``CKW``
-     - 176
-     - checkpoint width, 24N + 8
+     - 204
+     - checkpoint width, 28N + 8, held in ceil(CKW / 46) ring macros (5 at N = 7)
 
 Tables are numbered 1 to N from the shortest history to the longest. Number 0 names the base table.
 The history length ``L_i`` of table ``i`` is 8 x 100^((i-1)/(N-1)) bits rounded to the nearest multiple
@@ -312,19 +312,22 @@ State
 ^^^^^
 
 ``itp_history`` holds the 1,024-bit history buffer as 256 groups ``buf[0..255]``, the 8-bit head
-(``buf[head]`` is written next), the folds ``I_i``, ``T_i`` and ``U_i`` of every table, the 6-bit
-checkpoint pointer ``ptr`` and a valid bit for each of the 32 ring slots. Reset clears all of it.
+(``buf[head]`` is written next), the folds ``I_i``, ``T_i`` and ``U_i`` of every table, the leaving group
+``out_i`` of every table (the group that the next update removes from its window), the 6-bit checkpoint
+pointer ``ptr`` and a valid bit for each of the 32 ring slots. Reset clears all of it.
 
 A checkpoint is ``CKW`` bits: for table ``i``, ``I_i`` at bits 24(i-1)+8 : 24(i-1), ``T_i`` at
-24(i-1)+16 : 24(i-1)+9 and ``U_i`` at 24(i-1)+23 : 24(i-1)+17, then ``head`` at 24N+7 : 24N. The ring
-is five ``fakeregfile_32x46`` macros side by side, macro ``k`` holding bits 46k+45 : 46k of a 230-bit
-slot. Bits above ``CKW`` are written as 0.
+24(i-1)+16 : 24(i-1)+9 and ``U_i`` at 24(i-1)+23 : 24(i-1)+17, then ``out_i`` at 24N+4i-1 : 24N+4(i-1), then ``head`` at 28N+7 : 28N. The ring is five
+``fakeregfile_32x46`` macros side by side at N = 7, macro ``k`` holding bits 46k+45 : 46k of a 230-bit slot.
+Bits above ``CKW`` are written as 0. The leaving groups are checkpointed so that a restore never reads
+the buffer on its way to the fold registers.
 
 History update
 ^^^^^^^^^^^^^^
 
-Applying a group ``g`` to a state: ``buf[head] = g``, each fold takes ``F'`` with
-``out = buf[(head - L_i/4) mod 256]``, and ``head`` increments. A plain history update first saves the
+Applying a group ``g`` to a state: ``buf[head] = g``, each fold takes ``F'`` with ``out = out_i``, each
+``out_i`` is reloaded from ``buf[(head + 1 - L_i/4) mod 256]``, and ``head`` increments. While no more than
+32 updates are in flight, ``out_i`` equals ``buf[(head - L_i/4) mod 256]``. A plain history update first saves the
 state it is about to change into ring slot ``ptr[4:0]`` and sets that slot's valid bit, then applies its
 group and increments ``ptr``.
 
@@ -404,9 +407,9 @@ Allocation monitor
 ^^^^^^^^^^^^^^^^^^
 
 An 8-bit monitor counts failures against successes. A success decrements it, stopping at 0. A failure
-increments it, stopping at 255. When a failure brings it to the aging threshold (``AGE_THRESH``, not 0),
-the monitor clears and, when ``CTRL.aging_enable`` is set and no aging sweep is active, an aging sweep
-starts.
+increments it, stopping at 255. When a failure leaves it at or above the aging threshold (``AGE_THRESH``,
+not 0), the monitor clears and, when ``CTRL.aging_enable`` is set and no sweep is active, an aging sweep
+starts. The counter clear command leaves the monitor alone.
 
 Sweeps
 ------
@@ -421,9 +424,8 @@ write port registers in cycles c0 to c0 + 127 and stored at E(c0+1) to E(c0+128)
 clears the region table and the allocation monitor and ends any aging sweep. An init command during an
 init sweep starts it again at row 0.
 
-While the sweep loads rows, resolves are dropped, and an update already in U2 loses its writes. A fetch
-presented in cycle f is forced when its rows are read at or before the last store, that is when
-f + 2 <= c0 + 128. A forced prediction has ``pred_hit`` low, target 0, provider 0, alternate 0,
+While the sweep loads rows, resolves are dropped, and an update already in U2 loses its writes. A fetch presented in cycle f is forced when its rows are read from cycle c0 to the last store, that is
+when c0 <= f + 2 <= c0 + 128, and every fetch presented during reset is forced. A forced prediction has ``pred_hit`` low, target 0, provider 0, alternate 0,
 confidence 0, alternate-differs 0 and every useful bit 1. Its indices, tags and checkpoint identifier are
 normal. ``pred_ready`` travels with the prediction: it is high in cycle k when a fetch presented in cycle
 k - 5 would not be forced.
@@ -443,8 +445,9 @@ table that the update in U2 also writes is blocked, and the update wins. When th
 in three consecutive cycles, the sweep takes every pending table's port in the next cycle, and the
 update's writes to those tables are dropped and counted once (``SWEEP_DROPS``). When every table has
 taken the row, the sweep moves to the next row. After row 127 it ends and counts ``AGING_SWEEPS``. The
-base table is never aged. The aging command and a monitor trigger are ignored while an aging sweep is
-active.
+base table is never aged. The aging command and a monitor trigger are ignored while either sweep is
+active. The aging command is not gated by ``CTRL.aging_enable``, and an init command written together
+with it wins.
 
 Register port
 -------------

@@ -145,17 +145,20 @@ def unpack_meta(n, value):
     )
 
 
-def pack_checkpoint(folds, head):
+def pack_checkpoint(folds, head, leaving):
     value = 0
+    n = len(folds)
     for i, (index_fold, tag_fold, extra_fold) in enumerate(folds):
         value |= (index_fold | tag_fold << 9 | extra_fold << 17) << 24 * i
-    return value | head << 24 * len(folds)
+        value |= leaving[i] << 24 * n + 4 * i
+    return value | head << 28 * n
 
 
 def unpack_checkpoint(value, n):
     folds = tuple((bits(value, 24 * i + 8, 24 * i), bits(value, 24 * i + 16, 24 * i + 9),
                    bits(value, 24 * i + 23, 24 * i + 17)) for i in range(n))
-    return folds, bits(value, 24 * n + 7, 24 * n)
+    leaving = tuple(bits(value, 24 * n + 4 * i + 3, 24 * n + 4 * i) for i in range(n))
+    return folds, bits(value, 28 * n + 7, 28 * n), leaving
 
 
 def idle_core_inputs(**values):
@@ -238,6 +241,7 @@ class TarvosItp:
         self.buffer = [0] * 256
         self.head = 0
         self.folds = ((0, 0, 0),) * n
+        self.leaving = (0,) * n
         self.pointer = 0
         self.ring_valid = [0] * 32
         self.ring_rdata = None
@@ -442,6 +446,7 @@ class TarvosItp:
         self.ring_rdata = history.ring_rdata
         self.folds = history.folds
         self.head = history.head
+        self.leaving = history.leaving
         self.pointer = history.pointer
         self.redirect_restore = self.redirect_read
         self.redirect_read = None
@@ -532,16 +537,17 @@ class TarvosItp:
 
     # History unit
 
-    def apply_group(self, folds, head, group):
+    def apply_group(self, folds, head, leaving, group):
         updated = []
-        for length, table_folds in zip(self.lengths, folds):
-            out = self.buffer[(head - length // 4) % 256]
+        following = []
+        for length, table_folds, out in zip(self.lengths, folds, leaving):
             updated.append(tuple(fold_update(fold, group, out, length, width)
                                  for fold, width in zip(table_folds, FOLD_WIDTHS)))
-        return tuple(updated), (head + 1) % 256, (head, group)
+            following.append(self.buffer[(head + 1 - length // 4) % 256])
+        return tuple(updated), (head + 1) % 256, tuple(following), (head, group)
 
     def history_step(self, counts):
-        folds, head, pointer = self.folds, self.head, self.pointer
+        folds, head, leaving, pointer = self.folds, self.head, self.leaving, self.pointer
         ring_write = None
         buffer_write = None
         restore = self.redirect_restore
@@ -557,7 +563,7 @@ class TarvosItp:
                 else:
                     data, source = self.ring_rdata, 'ring'
                 assert data is not None, 'restore from an unknown ring slot'
-                folds, head = unpack_checkpoint(data, self.n)
+                folds, head, leaving = unpack_checkpoint(data, self.n)
             recent = self.last_save is not None and self.last_save[1] == slot
             self.restore_log.append(SimpleNamespace(
                 cycle=self.cycle, ckpt=restore.ckpt, pointer=pointer, source=source,
@@ -567,9 +573,9 @@ class TarvosItp:
 
             # Add the redirecting branch
             if restore.taken:
-                ring_write = (slot, pack_checkpoint(folds, head))
-                folds, head, buffer_write = self.apply_group(
-                    folds, head, history_group(restore.pc, restore.target))
+                ring_write = (slot, pack_checkpoint(folds, head, leaving))
+                folds, head, leaving, buffer_write = self.apply_group(
+                    folds, head, leaving, history_group(restore.pc, restore.target))
                 pointer = (restore.ckpt + 1) % 64
             else:
                 pointer = restore.ckpt
@@ -579,8 +585,8 @@ class TarvosItp:
             if restore is not None or self.redirect_read is not None:
                 counts['HIST_DROPS'] += 1
             else:
-                ring_write = (pointer % 32, pack_checkpoint(folds, head))
-                folds, head, buffer_write = self.apply_group(folds, head, history_group(*self.hist_stage))
+                ring_write = (pointer % 32, pack_checkpoint(folds, head, leaving))
+                folds, head, leaving, buffer_write = self.apply_group(folds, head, leaving, history_group(*self.hist_stage))
                 pointer = (pointer + 1) % 64
 
         # Read the ring for the next restore
@@ -589,7 +595,7 @@ class TarvosItp:
             ring_rdata = self.ring[self.redirect_read.ckpt % 32]
 
         return SimpleNamespace(
-            folds=folds, head=head, pointer=pointer, ring_write=ring_write,
+            folds=folds, head=head, leaving=leaving, pointer=pointer, ring_write=ring_write,
             buffer_write=buffer_write, ring_rdata=ring_rdata, suppress=restore is not None,
             fetch_pointer=pointer if restore is not None else self.pointer)
 

@@ -22,8 +22,9 @@ module itp_history #(
   output hist_drop
 );
 
-  localparam CKW = 24 * N + 8;
-  localparam SLOT_BITS = 230;
+  localparam CKW = 28 * N + 8;
+  localparam RING_MACROS = (CKW + 45) / 46;
+  localparam SLOT_BITS = 46 * RING_MACROS;
 
   // History length of one table
   function integer history_length;
@@ -114,6 +115,7 @@ module itp_history #(
   reg [5:0] ptr;
   reg [31:0] slot_valid;
   reg restore_pending;
+  reg restore_from_slot;
   reg [5:0] restore_ckpt;
   reg restore_taken;
   reg [3:0] restore_group;
@@ -136,9 +138,8 @@ module itp_history #(
   assign hist_drop = update_valid & update_blocked;
 
   // Select the state to restore or keep
-  wire slot_usable = slot_valid[restore_ckpt[4:0]] & (restore_ckpt != ptr);
-  wire take_bypass = restore_pending & slot_usable & bypass_hit;
-  wire take_ring = restore_pending & slot_usable & ~bypass_hit;
+  wire take_bypass = restore_pending & restore_from_slot & bypass_hit;
+  wire take_ring = restore_pending & restore_from_slot & ~bypass_hit;
   wire [CKW-1:0] base_state = take_bypass ? bypass_state : (take_ring ? ring_data[CKW-1:0] : current_state);
   wire [7:0] base_head = base_state[CKW-1:CKW-8];
 
@@ -149,6 +150,8 @@ module itp_history #(
   wire [5:0] restore_pointer = restore_ckpt + {5'd0, restore_taken};
   wire [4:0] save_slot = restore_pending ? restore_ckpt[4:0] : ptr[4:0];
   wire [255:0] head_line = 256'd1 << base_head;
+  wire [31:0] valid_next = slot_valid | ({31'd0, advance} << save_slot);
+  wire [5:0] ptr_next = restore_pending ? restore_pointer : ptr;
 
   assign fetch_ckpt = restore_pending ? restore_pointer : ptr;
   assign fetch_suppress = restore_pending;
@@ -193,10 +196,12 @@ module itp_history #(
     if (reset) begin
       restore_pending <= 1'b0;
       bypass_hit <= 1'b0;
+      restore_from_slot <= 1'b0;
     end
     else begin
       restore_pending <= redirect_valid;
       bypass_hit <= advance & redirect_valid & (save_slot == redirect_ckpt[4:0]);
+      restore_from_slot <= valid_next[redirect_ckpt[4:0]] & (redirect_ckpt != ptr_next);
     end
   end
 
@@ -234,7 +239,7 @@ module itp_history #(
 
   genvar macro;
   generate
-    for (macro = 0; macro < 5; macro = macro + 1) begin : ring
+    for (macro = 0; macro < RING_MACROS; macro = macro + 1) begin : ring
       itp_sram_32x46 bank (
         .clk(clk),
         .read_enable(redirect_valid),
@@ -281,46 +286,31 @@ module itp_history #(
 
   // Folded histories of every table
   genvar t;
-  genvar s;
-  genvar k;
   generate
     for (t = 1; t <= N; t = t + 1) begin : table_fold
       localparam LENGTH = history_length(N, t);
       localparam AGE = LENGTH / 4;
       localparam BASE = 24 * (t - 1);
+      localparam LEAVING = 24 * N + 4 * (t - 1);
 
       reg [8:0] index_fold;
       reg [7:0] tag_fold;
       reg [6:0] short_fold;
       reg [3:0] outgoing;
       wire fold_clk;
-      wire [1023:0] leaving_plane;
-      wire [1023:0] following_plane;
-      wire [3:0] leaving_group;
-      wire [3:0] following_group;
 
-      // Rotate the buffer so that the head selects the leaving group
-      for (s = 0; s < 256; s = s + 1) begin : plane
-        for (k = 0; k < 4; k = k + 1) begin : bit_plane
-          assign leaving_plane[256*k+s] = history_groups[4*((s+256-AGE)%256)+k];
-          assign following_plane[256*k+s] = history_groups[4*((s+257-AGE)%256)+k];
-        end
-      end
+      // Read the group that leaves the window after this one
+      wire [7:0] following_position = base_head + 8'd1 - AGE[7:0];
+      wire [3:0] following_group = history_groups[{following_position, 2'b00} +: 4];
 
-      // Read the groups at the base head
-      for (k = 0; k < 4; k = k + 1) begin : read
-        assign leaving_group[k] = |(head_line & leaving_plane[256*k +: 256]);
-        assign following_group[k] = |(head_line & following_plane[256*k +: 256]);
-      end
-
-      // Apply the new group to the base folds. A plain update takes the
-      // leaving group from the register, so the 256:1 read stays out of the
-      // fold loop except in the restore cycle.
+      // Apply the new group to the base folds. The leaving group comes from
+      // the outgoing register or from the checkpoint, so no 256:1 read of the
+      // buffer feeds the folds.
       wire [8:0] index_base = base_state[BASE +: 9];
       wire [7:0] tag_base = base_state[BASE+9 +: 8];
       wire [6:0] short_base = base_state[BASE+17 +: 7];
-      wire [3:0] outgoing_group = restore_pending ? leaving_group : outgoing;
-      wire [23:0] placed = place_group(outgoing_group, LENGTH);
+      wire [3:0] outgoing_base = base_state[LEAVING +: 4];
+      wire [23:0] placed = place_group(outgoing_base, LENGTH);
       wire [8:0] index_next = {index_base[4:0], index_base[8:5]} ^ {5'd0, new_group} ^ placed[8:0];
       wire [7:0] tag_next = {tag_base[3:0], tag_base[7:4]} ^ {4'd0, new_group} ^ placed[16:9];
       wire [6:0] short_next = {short_base[2:0], short_base[6:3]} ^ {3'd0, new_group} ^ placed[23:17];
@@ -349,13 +339,14 @@ module itp_history #(
           index_fold <= index_base;
           tag_fold <= tag_base;
           short_fold <= short_base;
-          outgoing <= leaving_group;
+          outgoing <= outgoing_base;
         end
       end
 
       assign current_state[BASE +: 9] = index_fold;
       assign current_state[BASE+9 +: 8] = tag_fold;
       assign current_state[BASE+17 +: 7] = short_fold;
+      assign current_state[LEAVING +: 4] = outgoing;
       assign fold_index[9*(t-1) +: 9] = index_fold;
       assign fold_tag[8*(t-1) +: 8] = tag_fold;
       assign fold_tag_short[7*(t-1) +: 7] = short_fold;
