@@ -42,7 +42,8 @@
       "+test=aging",
       "+test=base",
       "+test=random_1",
-      "+test=random_2"
+      "+test=random_2",
+      "+test=tables"
     ]
   },
   "spec": "doc/specification.rst",

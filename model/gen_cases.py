@@ -402,6 +402,53 @@ class Bench:
                         resolve_meta=record.meta)
 
 
+# Resolves with metadata built from the hashes
+
+class EntryWriter:
+
+    def __init__(self, bench):
+        self.bench = bench
+        self.folds = bench.model.folds
+
+    def hashes(self, address):
+        index = [itp.table_index(address, folds[0]) for folds in self.folds]
+        tag = [itp.table_tag(address, folds[1], folds[2]) for folds in self.folds]
+        return index, tag
+
+    def resolve(self, address, target, wrong, provider, confidence=0, useful=None, alt_differs=0):
+        assert self.bench.model.folds == self.folds, 'history moved under the planned entries'
+        index, tag = self.hashes(address)
+        meta = SimpleNamespace(index=index, tag=tag, useful=useful or [1] * N, provider=provider,
+                               alternate=0, confidence=confidence, alt_differs=alt_differs,
+                               ckpt=self.bench.model.pointer)
+        self.bench.now.update(resolve_valid=1, resolve_addr=address, resolve_target=target,
+                              resolve_mispredict=wrong, resolve_meta=itp.pack_meta(N, meta))
+
+    def allocate(self, address, table, target):
+        # Name the next shorter table as provider with confidence 1, so that its rewrite is a counter
+        # decrement to 0 and leaves the target fields of whatever entry it lands on alone.
+        useful = [1] * N
+        useful[table - 1] = 0
+        self.resolve(address, target, 1, table - 1, confidence=1, useful=useful)
+
+    def replace_base(self, address, target):
+        # Mark every table useful so that the allocation fails and only the base entry changes
+        self.resolve(address, target, 1, 0)
+
+    def settle(self, address, table, target, ctr, useful):
+        # Bring a fresh entry to its word
+        fresh = 1 if table == 0 else 0
+        if ctr == fresh and not useful:
+            return False
+        if ctr == 0:
+            assert table == 0 and not useful
+            self.resolve(address, target, 1, 0, confidence=1)
+        else:
+            assert ctr > fresh and (table > 0 or not useful)
+            self.resolve(address, target, 0, table, confidence=ctr - 1, alt_differs=useful)
+        return True
+
+
 def idle(cycles):
     for _ in range(cycles):
         yield
@@ -882,7 +929,111 @@ def aging(bench):
                 % (bench.model.events['sweep_force'], drops))
     assert bench.model.events['aging_command'] == 1
     bench.reach('aging command ignored while the sweep ran')
+    yield from sweep_every_table(bench)
     yield from idle(8)
+
+
+def sweep_every_table(bench):
+    rng = bench.rng
+    bench.backend.active = False
+    bench.backend.flush()
+    yield from idle(20)
+    writer = EntryWriter(bench)
+
+    # Pick one address per table 7 row
+    claimed = set()
+    plans = []
+    for number, row in enumerate((0, 35, 70, 104, 127)):
+        for _ in range(20000):
+            address = rng.randrange(1 << 48) & ~0x3
+            index, _ = writer.hashes(address)
+            entries = {(table, index[table - 1]) for table in range(1, N + 1)}
+            if index[N - 1] >> 2 == row and not entries & claimed:
+                break
+        else:
+            raise AssertionError('no address found for row %d of table %d' % (row, N))
+        claimed |= entries
+        plans.append(SimpleNamespace(address=address, row=row, target=0x7A7A7A7A << 16 | 0x2000 + 0x40 * number))
+
+    # Allocate into every table
+    for plan in plans:
+        for table in range(1, N + 1):
+            writer.allocate(plan.address, table, plan.target)
+            yield
+
+    # Set every useful bit
+    for plan in plans:
+        for table in range(1, N + 1):
+            writer.settle(plan.address, table, plan.target, 1, 1)
+            yield
+    yield from idle(3)
+
+    # Fetch them before the sweep
+    first = bench.cycle
+    for plan in plans:
+        bench.fetch(plan.address)
+        yield
+    yield from idle(6)
+    for offset, plan in enumerate(plans):
+        meta = itp.unpack_meta(N, bench.outputs[first + offset + 5].pred_meta)
+        assert meta.provider == N and meta.useful == [1] * N, vars(meta)
+    bench.reach('useful bit set in every table for %d addresses, table %d rows %s'
+                % (len(plans), N, ', '.join(str(plan.row) for plan in plans)))
+
+    # Sweep while fetching them in turn
+    # Halfway, resolves into table 7 alone block it for three cycles, so that its pending bit has to
+    # hold while the other tables move on, and then the sweep forces its way in.
+    sweeps = bench.model.counters['AGING_SWEEPS']
+    forces = bench.model.events['sweep_force']
+    command = bench.cfg.request(1, REG['CMD'], 0x2)
+    status = None
+    readings = []
+    fetched = []
+    burst = None
+    tail = None
+    while tail != 0:
+        plan = plans[bench.cycle % len(plans)]
+        bench.fetch(plan.address)
+        fetched.append((bench.cycle, plan))
+        if command.done and (status is None or status.done):
+            if status is not None:
+                readings.append(status.result)
+                bench.say('read STATUS         = 0x%08x' % status.result)
+            status = bench.cfg.request(0, REG['STATUS'])
+        if burst is None and bench.model.aging_active and bench.model.aging_row >= 64:
+            burst = bench.cycle
+        if burst is not None and bench.cycle < burst + 5:
+            writer.resolve(plans[0].address, plans[0].target, 0, N)
+        if tail is None and bench.model.counters['AGING_SWEEPS'] > sweeps:
+            tail = 12
+        elif tail:
+            tail -= 1
+        yield
+    yield from idle(6)
+    yield from settle_cfg(bench)
+    readings.append(status.result)
+    final_status = yield from read(bench, 'STATUS')
+    completed = yield from read(bench, 'AGING_SWEEPS')
+    yield from read(bench, 'SWEEP_DROPS')
+
+    # Check the readings and useful bits
+    assert any(reading & 0x2 for reading in readings) and not final_status & 0x2
+    assert completed == sweeps + 1 and bench.model.events['sweep_force'] > forces
+    seen = {}
+    for cycle, plan in fetched:
+        meta = itp.unpack_meta(N, bench.outputs[cycle + 5].pred_meta)
+        for table in range(1, N + 1):
+            seen.setdefault((plan.row, table), []).append((cycle, meta.useful[table - 1]))
+    for (row, table), trace in seen.items():
+        values = [value for _, value in trace]
+        assert values == sorted(values, reverse=True) and values[-1] == 0 and values[0] == 1, (row, table)
+    cleared_first = min(cycle for cycle, value in seen[(0, N)] if value == 0)
+    held_last = max(cycle for cycle, value in seen[(127, N)] if value == 1)
+    assert held_last > cleared_first
+    bench.reach('table %d useful bits cleared row by row: row 0 by cycle %d, row 127 still set at cycle %d'
+                % (N, cleared_first, held_last))
+    bench.reach('sweep over every table read back: STATUS readings %s, AGING_SWEEPS %d'
+                % (', '.join('0x%x' % reading for reading in readings), completed))
 
 
 def hot_loop_cycle(bench, loop, pending):
@@ -1023,6 +1174,165 @@ def base(bench):
     yield from idle(8)
 
 
+TABLE_WORDS = (0xFFFFFFFF, 0x00000000, 0x55555555, 0xAAAAAAAA)
+
+
+def word_fields(word):
+    # Repeat the offset into the upper half, so the delivered target carries the word's pattern too
+    offset = word & 0xFFFF
+    return SimpleNamespace(tag=word >> 24, ctr=word >> 22 & 0x3, useful=word >> 21 & 0x1,
+                           region=word >> 16 & 0x1F, offset=offset, target=(offset * 0x10001) << 16 | offset)
+
+
+def entry_fits(table, index, tag, plans, stored):
+    # Keep one planned entry per place, no longer table hitting a planned address, and no new entry
+    # hitting an address planned into a shorter table
+    if table and (table, index[table - 1]) in stored:
+        return False
+    if any(stored.get((longer, index[longer - 1]), 0) == tag[longer - 1] for longer in range(table + 1, N + 1)):
+        return False
+    return not table or not any(plan.table < table and plan.index[table - 1] == index[table - 1]
+                                and plan.tag[table - 1] == tag[table - 1] for plan in plans)
+
+
+def plan_table_entries(writer, rng):
+    words_by_tag = {word >> 24: word for word in TABLE_WORDS}
+    wanted = {(table, select, word) for table in range(N + 1) for select in range(4) for word in TABLE_WORDS}
+    stored = {}
+    base_indices = set()
+    plans = []
+    tries = 0
+
+    # Draw addresses until all are reached
+    while wanted:
+        tries += 1
+        assert tries < 100000, 'address search left %d combinations' % len(wanted)
+        address = rng.randrange(1 << 48) & ~0x3
+        index, tag = writer.hashes(address)
+        base_index = itp.bits(address, 10, 2)
+        choice = None
+        for table in range(1, N + 1):
+            key = (table, index[table - 1] & 0x3, words_by_tag.get(tag[table - 1]))
+            if key in wanted and entry_fits(table, index, tag, plans, stored):
+                choice = key
+                break
+        if choice is None and base_index not in base_indices:
+            word = next((word for word in TABLE_WORDS if (0, base_index & 0x3, word) in wanted), None)
+            if word is not None and entry_fits(0, index, tag, plans, stored):
+                choice = (0, base_index & 0x3, word)
+        if choice is None:
+            continue
+        table, select, word = choice
+        wanted.discard(choice)
+        if table:
+            stored[(table, index[table - 1])] = tag[table - 1]
+        else:
+            base_indices.add(base_index)
+        plans.append(SimpleNamespace(address=address, table=table, select=select, word=word, index=index,
+                                     tag=tag, fields=word_fields(word)))
+
+    # Recheck against the final contents
+    for plan in plans:
+        assert all(stored.get((longer, plan.index[longer - 1]), 0) != plan.tag[longer - 1]
+                   for longer in range(plan.table + 1, N + 1))
+
+    # Place the region fillers
+    fillers = []
+    while len(fillers) < 32:
+        address = rng.randrange(1 << 48) & ~0x3
+        if itp.bits(address, 10, 2) not in base_indices:
+            base_indices.add(itp.bits(address, 10, 2))
+            fillers.append(address)
+    return plans, fillers, tries
+
+
+def tables(bench):
+    rng = bench.rng
+    yield from power_up(bench)
+    yield from write(bench, 'AGE_THRESH', 0x0)
+    while (yield from read(bench, 'STATUS')) & 0x1:
+        yield from idle(20)
+
+    # Fill the history, then hold it
+    for _ in range(210):
+        bench.history(rng.randrange(1 << 48), rng.randrange(1 << 48))
+        yield
+    yield from idle(3)
+    writer = EntryWriter(bench)
+    plans, fillers, tries = plan_table_entries(writer, rng)
+    bench.reach('%d entries planned from %d addresses' % (len(plans), tries))
+
+    # Claim regions 0 to 31 in order, so that each word's region field names the upper of its own target
+    uppers = [0x0F0F0000 + region for region in range(32)]
+    for word in TABLE_WORDS:
+        fields = word_fields(word)
+        uppers[fields.region] = fields.target >> 16
+    for upper, address in zip(uppers, fillers):
+        writer.replace_base(address, upper << 16 | 0x0F00)
+        yield
+    yield from idle(2)
+    assert bench.model.region_upper == uppers and all(bench.model.region_valid)
+
+    # Preload the zero words with ones, so that a lost write of zeros shows
+    ones = word_fields(0xFFFFFFFF).target
+    for plan in plans:
+        if not plan.word:
+            if plan.table:
+                writer.allocate(plan.address, plan.table, ones)
+            else:
+                writer.replace_base(plan.address, ones)
+            yield
+
+    # Allocate the tagged entries
+    for plan in plans:
+        if plan.table:
+            writer.allocate(plan.address, plan.table, plan.fields.target)
+            yield
+
+    # Replace the base targets
+    for plan in plans:
+        if not plan.table:
+            writer.replace_base(plan.address, plan.fields.target)
+            yield
+
+    # Settle counters and useful bits
+    for plan in plans:
+        useful = plan.fields.useful if plan.table else 0
+        if writer.settle(plan.address, plan.table, plan.fields.target, plan.fields.ctr, useful):
+            yield
+    yield from idle(3)
+
+    # Fetch every entry as provider
+    first = bench.cycle
+    for plan in plans:
+        bench.fetch(plan.address)
+        yield
+    yield from idle(6)
+    reached = set()
+    for offset, plan in enumerate(plans):
+        out = bench.outputs[first + offset + 5]
+        meta = itp.unpack_meta(N, out.pred_meta)
+        fields = plan.fields
+        assert out.pred_valid and out.pred_target == fields.target, (vars(plan), hex(out.pred_target))
+        assert out.pred_hit == int(plan.table > 0 or fields.ctr > 0)
+        assert meta.provider == plan.table and meta.confidence == fields.ctr, (vars(plan), vars(meta))
+        assert not plan.table or meta.useful[plan.table - 1] == fields.useful
+        reached.add((plan.table, plan.select, plan.word))
+    assert len(reached) == (N + 1) * 4 * len(TABLE_WORDS)
+    for table in range(N + 1):
+        rows = sorted({plan.index[table - 1] >> 2 if table else itp.bits(plan.address, 10, 4)
+                       for plan in plans if plan.table == table})
+        bench.reach('table %d provided words %s through both macros and slots, rows %s' % (
+            table, ', '.join('%08x' % word for word in TABLE_WORDS), ' '.join(str(row) for row in rows)))
+
+    # Read the allocation counts
+    allocations = yield from read(bench, 'ALLOCATIONS')
+    assert allocations == sum(1 if plan.word else 2 for plan in plans if plan.table)
+    yield from read(bench, 'ALLOC_FAILURES')
+    yield from read(bench, 'MONITOR')
+    yield from idle(8)
+
+
 def bits_differ(entry, pc):
     return itp.bits(entry, 10, 2) != itp.bits(pc, 10, 2)
 
@@ -1122,6 +1432,7 @@ TESTS = (
     ('base', 8, base),
     ('random_1', 9, random_1),
     ('random_2', 10, random_2),
+    ('tables', 11, tables),
 )
 
 
