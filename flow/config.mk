@@ -17,7 +17,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
 export GDS_ALLOW_EMPTY = fake.*
 
-# Corners: synthesis at the slow corner, repair at both
+# Corners
+# Synthesis maps at the slow corner, and the flow times both.
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -27,15 +28,22 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The platform assigns DONT_USE_CELLS after this file, so override it. DFFHQx4
 # has no scan twin and must not be mapped.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
-export ASAP7_USE_VT ?= RVT
+
+# Map for speed
+# LVT comes first, so flops and clock buffers are LVT, and SLVT serves the
+# critical paths. The stock adder map and Yosys's own ABC pass gave slower
+# logic here.
+export ASAP7_USE_VT ?= LVT RVT SLVT
 export ADDER_MAP_FILE ?=
-export SYNTH_ARGS ?=
+export SYNTH_ARGS ?= -noabc
 export ABC_AREA ?= 0
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
 
 # Floorplan
+# Cells grow 8 to 24% from the scan netlist to routing, the more the further
+# timing is missed, so the core allows for the top of that range.
 export CORE_UTILIZATION_TARGET = 0.52
-export AREA_GROWTH = 1.16
+export AREA_GROWTH = 1.24
 export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/core_size.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -53,9 +61,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Later stages
 export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree, routing and finishing
+include $(FLOW_DIR)/config_late.mk

@@ -1,7 +1,6 @@
 # Macro keep
 
 # Keep every macro instance through synthesis
-# At N = 7 the fifth checkpoint macro stores only zero bits above the
-# checkpoint width and none of its read data is used, so synthesis would
-# otherwise drop it from the ring.
+# A ring macro whose read data goes unused at some N would otherwise be
+# dropped, and the floorplan expects all of them.
 setattr -set keep 1 t:fakeregfile_*

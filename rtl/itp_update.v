@@ -122,7 +122,8 @@ module itp_update #(
   wire [7:0] monitor_up = (monitor == 8'hff) ? 8'hff : monitor + 8'd1;
   wire [7:0] monitor_down = (monitor == 8'h00) ? 8'h00 : monitor - 8'd1;
 
-  assign monitor_trigger = allocate_failure & (age_thresh != 8'd0) & (monitor_up == age_thresh);
+  // Trigger at or above the threshold, so that a threshold lowered under the monitor still acts.
+  assign monitor_trigger = allocate_failure & (age_thresh != 8'd0) & (monitor_up >= age_thresh);
 
   always @(posedge clk) begin
     if (reset || clear || monitor_trigger)
