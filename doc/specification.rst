@@ -566,9 +566,19 @@ Sizes
 
 The core is a 1.5:1 rectangle. Utilization is measured on the routed design as the area of all standard
 cells (taps, buffers and clock cells included, fill and decap left out) plus the macros, over the core
-area, and must be 52% within one point. The 16 table macros cover 16 x 275.2 = 4,403 um2 and the five
-ring macros 5 x 102.1 = 511 um2 (8.36 x 33.6 um and 6.08 x 16.8 um each), 4,914 um2 in all. The core is
-fixed from the first full pass.
+area, and must be 52% within one point. The 16 table macros cover 16 x 280.9 = 4,494 um2 and the five ring
+macros 5 x 102.1 = 511 um2 (8.36 x 33.6 um and 6.08 x 16.8 um each), 5,005 um2 in all. The synthesized cells
+cover 3,688 um2, and the scan flops bring that to 4,016 um2. Cell area grows 8 to 24% from the scan netlist to
+routing, so the core allows for the top of that range, 4,016 x 1.24 = 4,979 um2 of cells:
+
+``core = (4,979 + 5,005) / 0.52 = 19,200 um2``, so 169.7 x 113.1 um at 1.5:1
+
+The flow derives this from the synthesized netlist and builds 169.34 x 112.86 um on the row and track grid. The
+core is fixed from the first full pass.
+
+The timing margins are the specification's: 35 ps of setup and 8 ps of hold uncertainty, 5% derates early and late
+on cells and nets, and 10% on the macros, whose only view is typical. The SRAM read (218 ps, 240 ps with its
+derate), slot select, tag compare and priority share the P3 cycle of 1,176 ps.
 
 Floorplan
 ^^^^^^^^^

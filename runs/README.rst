@@ -1,0 +1,95 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too. Figures are at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and 35 ps of setup uncertainty, and placement figures use placement parasitics. The build
+folders are ``build/flow/{results,reports,logs}/asap7/tarvos_itp/VARIANT``. A record in this folder explains each
+run that changed the design or the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Sources
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Core (um)
+     - Record
+   * - base-1
+     - RTL of 23:23, RVT, ABC
+     - placed
+     - -437
+     - -102.9
+     - not run
+     - 6.7% of tiles
+     - not run
+     - 42,266
+     - 5,314
+     - 173.34 x 115.56
+     - `base-1 <base-1.rst>`_
+   * - vt3
+     - RTL of 23:23, LVT/RVT/SLVT, no ABC
+     - placed
+     - -662
+     - -85.7
+     - not run
+     - 13.6% of tiles
+     - not run
+     - 50,119
+     - 6,093
+     - 182.30 x 121.50
+     - `base-1 <base-1.rst>`_
+   * - n6, n7, n8
+     - RTL of 23:30, RVT, ABC, N = 6, 7, 8
+     - synthesized
+     -
+     -
+     -
+     -
+     -
+     - 30,892 / 37,369 / 38,211
+     - 4,091 / 4,843 / 4,974
+     -
+     - `table count <table-count.rst>`_
+   * - m6, m8
+     - commit 4c38395, flow setting, N = 6, 8
+     - synthesized
+     -
+     -
+     -
+     -
+     -
+     - 24,831 / 28,674
+     - 3,277 / 3,697
+     -
+     - `table count <table-count.rst>`_
+   * - base-3
+     - commit 4c38395 RTL, commit ac419f2 flow
+     - placed
+     - +62.8
+     - 0
+     - not run
+     - 0.27% of tiles
+     - not run
+     - 33,829
+     - 4,138
+     - 169.34 x 112.86
+     - `base-3 <base-3.rst>`_
+   * - ci-ac419f2
+     - commit ac419f2 from a clean checkout
+     - placed
+     - +4.3
+     - 0
+     - not run
+     - 0.21% of tiles
+     - not run
+     - 33,849
+     - 4,138
+     - 169.34 x 112.86
+     - `base-3 <base-3.rst>`_
