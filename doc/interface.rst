@@ -177,7 +177,7 @@ Ports
      - out
      - 8
      -
-     - scan chain outputs (low in functional mode)
+     - scan chain outputs (in functional mode they show the last flop of each chain and carry no meaning)
 
 The fetch, history, resolve and redirect interfaces have no back-pressure. The block takes one fetch,
 one history update, one resolve and one redirect in any cycle. The metadata layout is in the

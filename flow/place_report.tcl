@@ -1,9 +1,6 @@
 # Placement report
 
-# Run through the flow's environment (make run), after the place stage. It
-# writes the worst setup paths at the slow corner, the slack and area
-# figures, and a picture of the placed design.
-
+# Load the placed design in the flow's environment (make run)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
@@ -33,7 +30,7 @@ set core_width [ord::dbu_to_microns [$core dx]]
 set core_height [ord::dbu_to_microns [$core dy]]
 set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-# Write the summary and the worst paths
+# Write the summary and the worst setup paths at the slow corner
 set out [open $report w]
 puts $out [format "Core %.2f x %.2f um, %d cells, cell area %.1f um2, macros %.1f um2, utilization %.1f%%" \
   $core_width $core_height $cells $cell_area $macro_area $utilization]

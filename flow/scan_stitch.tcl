@@ -99,7 +99,7 @@ foreach inst $flops {
   }
 }
 
-# Refuse crossing registers and port drivers as chain ends
+# Refuse crossing registers, and flops whose QN net is a port, as chain ends
 proc bad_end {inst} {
   global first_stage
   if {[dict exists $first_stage [$inst getName]]} {

@@ -1,6 +1,6 @@
 # Macro keep
 
 # Keep every macro instance through synthesis
-# A ring macro whose read data goes unused at some N would otherwise be
-# dropped, and the floorplan expects all of them.
+# The floorplan places the macros by name, so none may be merged or dropped,
+# even where some of a ring macro's bits are unused.
 setattr -set keep 1 t:fakeregfile_*

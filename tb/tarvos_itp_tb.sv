@@ -175,13 +175,13 @@ module tarvos_itp_tb;
     logic expected_ready;
     {check, expected_valid, expected_hit, expected_target, expected_meta, expected_ready} = core_out_vectors[k][CORE_OUT_BITS-4:0];
 
+    // Leave scan_out out: once the chains are stitched it shows the last flop of each chain.
     if (check) begin
       compare_field("core", k, "pred_valid", 192'(expected_valid), 192'(pred_valid));
       compare_field("core", k, "pred_hit", 192'(expected_hit), 192'(pred_hit));
       compare_field("core", k, "pred_target", 192'(expected_target), 192'(pred_target));
       compare_field("core", k, "pred_meta", 192'(expected_meta), 192'(pred_meta));
       compare_field("core", k, "pred_ready", 192'(expected_ready), 192'(pred_ready));
-      compare_field("core", k, "scan_out", 192'(0), 192'(scan_out));
       core_checking = 1'b1;
     end else if (core_checking) begin
       check_known("core", k, "pred_valid", pred_valid);
