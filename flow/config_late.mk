@@ -8,10 +8,15 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export TIMING_SDC_FILE = $(PROJECT_DIR)/constraints/tarvos_itp_func.sdc
 export CLOCK_ROOT_CELL ?= BUFx16f_ASAP7_75t_SL
 export CLOCK_MACRO_CELL ?= BUFx6f_ASAP7_75t_SL
-export CTS_BUF_LIST ?= BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE ?= 20
-export CTS_CLUSTER_DIAMETER ?= 40
-export CTS_BUF_DISTANCE ?= 60
+export CLOCK_TRIM_CELL ?= BUFx4_ASAP7_75t_SL
+export CLOCK_TRIM_WINDOW ?= 70
+
+# Build the tree with SLVT buffers and level balancing
+# The tree's default non-default rule made the global router count about 200
+# tracks in a tile on M6 and M7 (GRT-0273), so it is left off.
+export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none \
+  -distance_between_buffers 60 -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair
@@ -20,4 +25,14 @@ export HOLD_SLACK_MARGIN ?= 15
 export TNS_END_PERCENT ?= 50
 
 # Global routing
-export MIN_CLK_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
+export SCAN_ENABLE_CELL ?= BUFx4_ASAP7_75t_L
+export SCAN_ROOT_CELL ?= BUFx16f_ASAP7_75t_L
+
+# Detailed routing
+# The kit has no antenna rules, so the repair after global routing finds
+# nothing and the second one after detailed routing is skipped.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

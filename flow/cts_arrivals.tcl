@@ -1,6 +1,6 @@
 # Clock arrival measures
 
-# Collect the late rising arrival of each clock pin at each corner
+# Collect the late rising arrival of clk at each pin and corner
 # The result is a dict of pin name, corner and arrival in ps.
 proc clock_pin_arrivals {pins} {
   sta::find_timing
@@ -10,7 +10,7 @@ proc clock_pin_arrivals {pins} {
     set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock]} {
+      if {![regexp {^\S+ (\S+) \S+ clk \^ \(clock prop} [$path tag] -> corner]} {
         continue
       }
       set time [expr {[$path arrival] * 1e12}]
@@ -24,16 +24,12 @@ proc clock_pin_arrivals {pins} {
   return $found
 }
 
-# Split the clock pins of clk into flops and macros
+# Split the register clock pins into flops and macros
 proc clock_sink_pins {} {
   set flops {}
   set macros {}
   foreach pin [sta::all_registers -clock_pins] {
-    set inst [$pin instance]
-    if {[[ord::get_db_block] findInst [get_full_name $inst]] eq "NULL"} {
-      continue
-    }
-    if {[[[[ord::get_db_block] findInst [get_full_name $inst]] getMaster] isBlock]} {
+    if {[string match fakeregfile* [get_name [[$pin instance] cell]]]} {
       lappend macros $pin
     } else {
       lappend flops $pin
@@ -60,8 +56,8 @@ proc arrival_spread {arrivals corner} {
 }
 
 # Find the port registers by their clock pins
-# Every input path from the core ports ends at a port register, and every
-# path to pred_* starts at one.
+# Every input path from the core ports ends at a port register or a clock
+# gate, and every path to pred_* starts at a port register.
 proc port_register_pins {} {
   set cells {}
   set inputs [get_ports {fetch_* hist_* resolve_* redirect_*}]
@@ -74,7 +70,9 @@ proc port_register_pins {} {
   set pins {}
   foreach name [lsort -unique $cells] {
     foreach pin [get_pins -quiet $name/CLK] {
-      lappend pins $pin
+      if {![string match ICG* [get_name [[$pin instance] cell]]]} {
+        lappend pins $pin
+      }
     }
   }
   return $pins

@@ -5,13 +5,92 @@ set block [ord::get_db_block]
 source $flow_dir/cts_arrivals.tcl
 set_propagated_clock [all_clocks]
 
+# Add a clock buffer in front of some loads of a net
+# By default it takes every input on the net. Buffers are made in
+# the database, because insert_buffer fails once parasitics are estimated
+# (EST-0104).
+proc add_clock_buffer {net master_name x y name {loads all}} {
+  set block [ord::get_db_block]
+  if {$loads eq "all"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 # Drive the trunk from a root buffer at the clk pin
 # The tree builder puts its root at the centre of the sinks, which leaves the
 # modelled BUFx2 at the port driving the whole trunk wire.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set root_x [expr {max([ord::dbu_to_microns [$pin_box xMin]], 3.0)}]
-insert_buffer -buffer_cell $::env(CLOCK_ROOT_CELL) -net clk -location [list $root_x 2.0] \
-  -buffer_name clock_root -net_name clock_trunk
+add_clock_buffer [[$block findBTerm clk] getNet] $::env(CLOCK_ROOT_CELL) \
+  [expr {max([ord::dbu_to_microns [$pin_box xMin]], 3.0)}] 2.0 clock_root
+estimate_parasitics -placement
+
+# Delay the early leaf nets
+# The tree builder balances gated branches only coarsely. A buffer goes in
+# front of every leaf net whose flops all sit more than the window ahead of
+# the latest flop, as long as none of them is pushed past it.
+set window $::env(CLOCK_TRIM_WINDOW)
+set step 25.0
+set trimmed 0
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [clock_sink_pins] flops macros
+  set arrivals [clock_pin_arrivals $flops]
+  lassign [arrival_spread $arrivals slow] count low high mean
+  set leaf_nets [dict create]
+  foreach pin $flops {
+    set name [get_full_name $pin]
+    if {![dict exists $arrivals $name slow]} {
+      continue
+    }
+    set time [dict get $arrivals $name slow]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend leaf_nets $net $time
+  }
+  set added 0
+  dict for {net times} $leaf_nets {
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    if {$earliest >= $high - $window || $latest + $step > $high} {
+      continue
+    }
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+        incr loads
+      }
+    }
+    add_clock_buffer $net $::env(CLOCK_TRIM_CELL) [ord::dbu_to_microns [expr {$x / $loads}]] \
+      [ord::dbu_to_microns [expr {$y / $loads}]] clock_trim_$trimmed
+    incr trimmed
+    incr added
+  }
+  puts [format "Clock tree: trim round %d, flops %.0f to %.0f ps, %d leaf nets delayed" $round $low $high $added]
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+}
 
 # Collect the ungated register tree
 # Walk from the clk port through buffers only, so that no macro lands behind
@@ -32,16 +111,21 @@ while {[llength $pending]} {
   }
 }
 
-# Locate every buffer output on it
+# Time every buffer output below the root
+lassign [clock_sink_pins] flops macros
+lassign [arrival_spread [clock_pin_arrivals $flops] slow] count low high mean
 set taps {}
 foreach net [lrange $free_nets 2 end] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/Y]
       lassign [$iterm getAvgXY] ok x y
-      lappend taps [list $net $x $y]
+      lappend taps [list $net $x $y [dict get [clock_pin_arrivals $pin] [get_full_name $pin] slow]]
     }
   }
 }
+puts [format "Clock tree: %d ungated buffer nets, flop mean %.0f ps at the slow corner" [llength $taps] $mean]
+
 # Give each macro a clock buffer in front of its pin edge
 # Both clock pins of a macro load 50 fF, which no leaf buffer can carry
 # beside its flops.
@@ -51,55 +135,30 @@ foreach inst [$block getInsts] {
     continue
   }
   set rclk [$inst findITerm rclk]
-  set wclk [$inst findITerm wclk]
   lassign [$rclk getAvgXY] ok mx my
   set box [$inst getBBox]
   set side [expr {abs($mx - [$box xMax]) < abs($mx - [$box xMin]) ? 1 : -1}]
-  set nearest [lindex [lsort -real -index 0 [lmap tap $taps {
-    lassign $tap net x y
-    list [expr {abs($x - $mx) + abs($y - $my)}] $net
-  }]] 0 1]
-  $rclk connect $nearest
-  $wclk connect $nearest
-  set name clock_macro_[llength $macro_buffers]
-  insert_buffer -buffer_cell $::env(CLOCK_MACRO_CELL) -net [$nearest getName] \
-    -load_pins [list [get_pins [$inst getName]/rclk] [get_pins [$inst getName]/wclk]] \
-    -location [list [ord::dbu_to_microns [expr {$mx + $side * 2000}]] [ord::dbu_to_microns $my]] \
-    -buffer_name $name -net_name ${name}_net
-  foreach iterm [[$rclk getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend macro_buffers [list [$iterm getInst] $inst $mx $my]
-    }
-  }
+  set tap [lindex $taps 0 0]
+  set buffer [add_clock_buffer $tap $::env(CLOCK_MACRO_CELL) [ord::dbu_to_microns [expr {$mx + $side * 2000}]] \
+    [ord::dbu_to_microns $my] clock_macro_[llength $macro_buffers] {}]
+  set output [[$buffer findITerm Y] getNet]
+  $rclk connect $output
+  [$inst findITerm wclk] connect $output
+  lappend macro_buffers [list $buffer $inst $mx $my]
 }
 estimate_parasitics -placement
-lassign [clock_sink_pins] flops macros
-lassign [arrival_spread [clock_pin_arrivals $flops] slow] count low high mean
-puts [format "Clock tree: %d ungated buffer nets, flop mean %.0f ps at the slow corner" [llength $taps] $mean]
-
-# Time every tap at its driver
-set timed_taps {}
-foreach tap $taps {
-  lassign $tap net x y
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set time [dict get [clock_pin_arrivals $pin] [get_full_name $pin] slow]
-      lappend timed_taps [list $net $x $y $time]
-    }
-  }
-}
 
 # Feed each macro buffer from a tap that lands it ahead of the flops
 # Of the eight nearest taps that can land the macro 0 to 40 ps before the
-# flop mean, the one closest to 20 ps wins.
-foreach entry $macro_buffers {
+# flop mean, the one closest to 20 ps wins. A second pass settles the macros
+# that share a tap.
+foreach entry [concat $macro_buffers $macro_buffers] {
   lassign $entry buffer inst mx my
   set input [$buffer findITerm A]
   set pin [get_pins [$inst getName]/rclk]
   set key [get_full_name $pin]
   set ranked {}
-  foreach tap $timed_taps {
+  foreach tap $taps {
     lassign $tap net x y time
     if {$time > $mean - 100 && $time < $mean - 15} {
       lappend ranked [list [expr {abs($x - $mx) + abs($y - $my)}] $net]
@@ -134,7 +193,7 @@ report_clock_arrivals "Clock tree built"
 # Repair setup and hold on the built tree
 repair_timing_helper
 
-# Legalize the repair buffers
+# Legalize the new buffers
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -27,3 +27,28 @@ place-report:
 check-placement:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_placement.tcl RUN_LOG_NAME_STEM=3_8_check_placement \
 	  PLACED_ODB=$(FLOW_RESULTS)/3_place.odb
+
+.PHONY: cts route final signoff project-checks
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# Rebuild the block and judge it
+# The project's checks run even when sign-off fails, and either failure fails
+# the target.
+signoff: final
+	cd $(FLOW_ROOT) && status=0; \
+	  signoff run signoff/tarvos_itp.toml || status=1; \
+	  $(MAKE) --no-print-directory -f $(FLOW_MK_DIR)/flow.mk project-checks || status=1; \
+	  exit $$status
+
+# Run the project's own checks on this variant
+project-checks: check-placement
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/scripts/checks.mk project-checks \
+	  FINAL_ODB=$(FLOW_RESULTS)/6_final.odb
