@@ -21,7 +21,7 @@ four-state:
 	sh tb/four_state.sh
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(SIGNOFF_CORES)
 
 # Flow through placement, with the floorplan and constraint checks
 ci-flow: place check-placement early
@@ -30,3 +30,4 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early -j $(SIGNOFF_CORES)
 
 include flow/flow.mk
+include scripts/checks.mk

@@ -45,10 +45,5 @@ final: route
 signoff: final
 	cd $(FLOW_ROOT) && status=0; \
 	  signoff run signoff/tarvos_itp.toml || status=1; \
-	  $(MAKE) --no-print-directory -f $(FLOW_MK_DIR)/flow.mk project-checks || status=1; \
+	  $(MAKE) --no-print-directory -f $(FLOW_ROOT)/scripts/checks.mk project-checks || status=1; \
 	  exit $$status
-
-# Run the project's own checks on this variant
-project-checks: check-placement
-	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/scripts/checks.mk project-checks \
-	  FINAL_ODB=$(FLOW_RESULTS)/6_final.odb

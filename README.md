@@ -60,7 +60,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog 13 and P
 
 | Command | What it does |
 |---|---|
-| `make test` | model self-test, the committed cases against the model, the four-state run, and `signoff run --only lock,design,bench,mutants` |
+| `make test` | model self-test, the committed cases against the model, the four-state run, and `signoff run --only lock,design,bench,mutants,coverage` |
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan and placement of the `base` variant under `build/flow/` |
 | `make ci-flow` | placement, the floorplan and scan check, and `signoff run --early` on the placed database |
