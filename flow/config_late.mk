@@ -6,10 +6,7 @@
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export TIMING_SDC_FILE = $(PROJECT_DIR)/constraints/tarvos_itp_func.sdc
-export CLOCK_ROOT_CELL ?= BUFx16f_ASAP7_75t_SL
-export CLOCK_MACRO_CELL ?= BUFx6f_ASAP7_75t_SL
-export CLOCK_TRIM_CELL ?= BUFx4_ASAP7_75t_SL
-export CLOCK_TRIM_WINDOW ?= 70
+export SKIP_CTS_REPAIR_TIMING = 1
 
 # Build the tree with SLVT buffers and level balancing
 # The tree's default non-default rule made the global router count about 200
@@ -17,7 +14,12 @@ export CLOCK_TRIM_WINDOW ?= 70
 export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none \
   -distance_between_buffers 60 -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-export SKIP_CTS_REPAIR_TIMING = 1
+
+# Root, macro and trim buffers
+export CLOCK_ROOT_CELL ?= BUFx16f_ASAP7_75t_SL
+export CLOCK_MACRO_CELL ?= BUFx6f_ASAP7_75t_SL
+export CLOCK_TRIM_CELL ?= BUFx4_ASAP7_75t_SL
+export CLOCK_TRIM_WINDOW ?= 70
 
 # Timing repair
 export SETUP_SLACK_MARGIN ?= 0
@@ -35,4 +37,5 @@ export SCAN_ROOT_CELL ?= BUFx16f_ASAP7_75t_L
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

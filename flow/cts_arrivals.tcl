@@ -24,18 +24,17 @@ proc clock_pin_arrivals {pins} {
   return $found
 }
 
-# Split the register clock pins into flops and macros
+# Split the clock pins into flops and macros
+# The macro Liberty clocks its registers on wclk only, so rclk is added by
+# name.
 proc clock_sink_pins {} {
   set flops {}
-  set macros {}
   foreach pin [sta::all_registers -clock_pins] {
-    if {[string match fakeregfile* [get_name [[$pin instance] cell]]]} {
-      lappend macros $pin
-    } else {
+    if {![string match fakeregfile* [get_name [[$pin instance] cell]]]} {
       lappend flops $pin
     }
   }
-  return [list $flops $macros]
+  return [list $flops [get_pins -quiet {*/rclk */wclk}]]
 }
 
 # Summarize one set of arrivals at one corner

@@ -1,0 +1,7 @@
+# Final report setup
+
+# Give M8 and M9 a resistance
+# The platform leaves both at zero, and the grid's drop analysis stops on
+# them (PSM-0021). The values are the extraction rules'.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
