@@ -93,3 +93,15 @@ run that changed the design or the flow.
      - 4,138
      - 169.34 x 112.86
      - `base-3 <base-3.rst>`_
+   * - base-4
+     - commit ac419f2 RTL, commit e905466 flow
+     - routed, signed off (FAIL)
+     - -48.2
+     - -0.245
+     - -2.9 (FF)
+     - 0
+     - 0 router markers, 1 short
+     - 39,937
+     - 4,697.9
+     - 169.34 x 112.86
+     - `base-4 <base-4.rst>`_

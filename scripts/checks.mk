@@ -64,3 +64,8 @@ check-scan:
 # Extract the routed wires when the flow wrote no SPEF
 $(CHECKS_WORK)/final.spef: $(FINAL_ODB)
 	$(call run_check,SPEF=$@ $(CHECKS_OPENROAD) $(CHECKS_DIR)/extract_parasitics.tcl,extract_parasitics)
+
+# Draw the routed block
+# The committed doc/images/routed.png is this picture.
+layout-picture:
+	klayout -zz -r $(CHECKS_DIR)/layout_picture.py

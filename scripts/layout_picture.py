@@ -1,0 +1,21 @@
+# Layout picture
+
+import os
+import sys
+
+import pya
+
+# Read the paths
+gds = os.environ.get("GDS", "build/flow/results/asap7/tarvos_itp/base/6_final.gds")
+picture = os.environ.get("PICTURE", "build/flow/reports/asap7/tarvos_itp/base/6_final.png")
+if not os.path.isfile(gds):
+    print(f"layout_picture: FAIL no GDS at {gds}")
+    sys.exit(1)
+
+# Draw the whole block
+view = pya.LayoutView()
+view.load_layout(gds, 0)
+view.max_hier()
+view.zoom_fit()
+view.save_image(picture, 1200, 800)
+print(f"layout_picture: wrote {picture} from {gds}")
