@@ -45,7 +45,9 @@ rebuilt, levels and faults do not apply. Seven fail:
     FAIL  ir       drop/VDD: 3.0451 % (at most 2), 21.3 mV at history.ring[0].bank.macro
     FAIL  routing  shorts: 1 shorts: VDD to VSS on V5 at 170.181 21.883 um (lvs finds the same short)
 
-The record check failed because runs/signoff.csv did not exist yet. A second whole run with ``--record`` wrote it.
+The record check failed because runs/signoff.csv did not exist yet. A second whole run with ``--record`` wrote it
+(16 figures) and gave the same verdicts for every other check. The worst setup and hold path of each mode and
+corner, and the whole worst functional setup path, are in base-4-paths.txt.
 
 Project checks
 --------------
