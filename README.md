@@ -8,7 +8,7 @@ tagged tables, a tagless base table, a 32-entry region table and a 32-slot check
 
 <img src="doc/images/routed_small.png" alt="Routed tarvos_itp" width="360">
 
-The picture shows routed run base-4 (GDS, power straps hidden under the signal layers): the five checkpoint
+The picture shows the GDS of routed run base-4, drawn by scripts/layout_picture.py: the five checkpoint
 macros on the west edge, the 16 table macros in two rows of four tables facing their channels, and the centre band
 between the rows. The placed view is in doc/images/placed.png.
 
