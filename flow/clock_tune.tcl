@@ -467,3 +467,87 @@ proc delay_early_macros {target guard refresh} {
   }
   puts "Clock tree: $delayed macro buffers delayed"
 }
+
+# Find the flop clock pins over a slew limit at SS, by leaf net
+# Returns the worst slew and a dictionary from net to its slow pins.
+proc slow_leaf_loads {limit} {
+  set slow [dict create]
+  set worst 0.0
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $limit} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend slow [$iterm getNet] $iterm
+    }
+  }
+  return [list $worst $slow]
+}
+
+# Report the flop clock slew against a limit
+proc report_leaf_slew {limit label} {
+  lassign [slow_leaf_loads $limit] worst slow
+  set pins 0
+  dict for {net loads} $slow {
+    incr pins [llength $loads]
+  }
+  puts [format "%s: worst flop clock slew %.1f ps at SS, %d pins on %d leaf nets over %.0f ps" \
+    $label $worst $pins [dict size $slow] $limit]
+}
+
+# Split the leaf nets whose far flops see too much slew
+# The tree builder gathers scattered flops of the ungated tree into leaf nets
+# up to 90 um across. In run base-6 four of them, each driven by a BUFx12
+# from one end, gave 72 to 88 ps at SS on placement estimates and 75 to
+# 103 ps routed, where sign-off allows 60 ps at TT, and the ECO's splits after
+# routing then moved the tree. Here a copy of the driver, fed from the same
+# net so that the level count stays, takes the slow flops at their centre, and
+# the later trims rebalance the arrivals. A copy whose own flops are still
+# too far apart is split in the next round. The refresh command brings the
+# parasitics up to date between rounds.
+proc split_slow_leaves {limit rounds refresh} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst clock_split_$index] ne "NULL"} {
+    incr index
+  }
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [slow_leaf_loads $limit] worst slow
+    set added 0
+    dict for {net loads} $slow {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        puts "Clock tree: [$net getName] has [llength $loads] slow flops and no buffer driver, and stays as it is"
+        continue
+      }
+      set x 0
+      set y 0
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] ok load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+      set count [llength $loads]
+      add_clock_buffer [[$driver findITerm A] getNet] [[$driver getMaster] getName] \
+        [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]] \
+        clock_split_$index $loads
+      puts "Clock tree: [$net getName], $count flops over [format %.0f $limit] ps on clock_split_$index"
+      incr index
+      incr added
+      incr total
+    }
+    puts [format "Clock tree: split round %d, worst flop clock slew %.1f ps at SS, %d leaf nets split" \
+      $round $worst $added]
+    if {!$added} {
+      break
+    }
+    eval $refresh
+  }
+  return $total
+}

@@ -43,7 +43,9 @@ puts "Clock tree: $resized clock gate size steps for $gate_slew ps of slew"
 set_wire_rc -clock -layers {M6 M7}
 estimate_parasitics -placement
 
-# Pull in the latest branches, then delay the early leaf nets
+# Split the widest leaf nets, pull in the latest branches, then delay the
+# early leaf nets
+split_slow_leaves $::env(CLOCK_LEAF_SLEW) 3 {estimate_parasitics -placement}
 pull_late_branches $::env(CLOCK_INSERTION_TARGET) {estimate_parasitics -placement}
 trim_early_leaves $::env(CLOCK_TRIM_WINDOW) 3 {estimate_parasitics -placement}
 
@@ -80,6 +82,7 @@ feed_macro_buffers $::env(CLOCK_MACRO_ADVANCE) $::env(CLOCK_MACRO_GUARD)
 estimate_parasitics -placement
 feed_macro_buffers $::env(CLOCK_MACRO_ADVANCE) $::env(CLOCK_MACRO_GUARD) 1 {estimate_parasitics -placement}
 delay_early_macros $::env(CLOCK_MACRO_ADVANCE) $::env(CLOCK_MACRO_GUARD) {estimate_parasitics -placement}
+split_slow_leaves $::env(CLOCK_LEAF_SLEW) 3 {estimate_parasitics -placement}
 
 # Read the constraints again with the tree built
 # Port delays now count from the mean register arrival.
@@ -105,6 +108,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_arrivals "Clock tree repaired"
+report_leaf_slew $::env(CLOCK_LEAF_SLEW) "Clock tree repaired"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -120,6 +124,17 @@ source $flow_dir/route_prepare.tcl
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
 report_clock_arrivals "Trial global route"
+
+# Split the leaf nets that the route shows slow, and route again
+# Leaf nets route on M2 and M3, and the placement estimate read the slowest
+# of them up to 10 ps fast.
+if {[split_slow_leaves $::env(CLOCK_LEAF_SLEW) 1 {}]} {
+  detailed_placement
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+  report_clock_arrivals "Trial global route after splits"
+}
+report_leaf_slew $::env(CLOCK_LEAF_SLEW) "Trial global route"
 trim_early_leaves $::env(CLOCK_TRIM_WINDOW) 1 {}
 detailed_placement
 check_placement -verbose
