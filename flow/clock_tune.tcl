@@ -502,8 +502,10 @@ proc report_leaf_slew {limit label} {
 # 103 ps routed, where sign-off allows 60 ps at TT, and the ECO's splits after
 # routing then moved the tree. Here a copy of the driver, fed from the same
 # net so that the level count stays, takes the slow flops at their centre, and
-# the later trims rebalance the arrivals. A copy whose own flops are still
-# too far apart is split in the next round. The refresh command brings the
+# the later trims rebalance the arrivals. A driver whose loads are all slow
+# moves to them instead, since a driver left without loads stops the
+# detailed router (DRT-0222). A copy whose own flops are still too far apart
+# is split in the next round. The refresh command brings the
 # parasitics up to date between rounds.
 proc split_slow_leaves {limit rounds refresh} {
   set block [ord::get_db_block]
@@ -534,11 +536,22 @@ proc split_slow_leaves {limit rounds refresh} {
         set y [expr {$y + $load_y}]
       }
       set count [llength $loads]
-      add_clock_buffer [[$driver findITerm A] getNet] [[$driver getMaster] getName] \
-        [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]] \
-        clock_split_$index $loads
-      puts "Clock tree: [$net getName], $count flops over [format %.0f $limit] ps on clock_split_$index"
-      incr index
+      set inputs 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr inputs
+        }
+      }
+      if {$count == $inputs} {
+        $driver setLocation [expr {$x / $count}] [expr {$y / $count}]
+        puts "Clock tree: [$net getName], all $count loads over [format %.0f $limit] ps, [$driver getName] moved to them"
+      } else {
+        add_clock_buffer [[$driver findITerm A] getNet] [[$driver getMaster] getName] \
+          [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]] \
+          clock_split_$index $loads
+        puts "Clock tree: [$net getName], $count flops over [format %.0f $limit] ps on clock_split_$index"
+        incr index
+      }
       incr added
       incr total
     }
