@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 8
 all: test place
 
 # Function: model, cases, four-state run, bench and mutants
-test: model-check four-state function
+test: model-check four-state function views-models-selftest
 
 model-check:
 	python3 model/itp_model.py --selftest

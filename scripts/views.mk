@@ -21,10 +21,10 @@ VIEWS_NAME := $(VIEWS_DIR)/tarvos_itp
 VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).lib)
 VIEWS_FILES := $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_power.v $(VIEWS_MODELS) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).spef) $(VIEWS_NAME)_func.sdc $(VIEWS_NAME)_shift.sdc \
-  $(VIEWS_NAME)_layers.txt $(VIEWS_NAME)_arcs.txt
-VIEWS_CHECKS := $(VIEWS_WORK)/check_abstract.log $(VIEWS_WORK)/check_tracks.log
+  $(VIEWS_NAME)_layers.txt $(VIEWS_NAME)_arcs.txt $(VIEWS_NAME)_models.txt
+VIEWS_CHECKS := $(VIEWS_WORK)/check_abstract.log $(VIEWS_WORK)/check_tracks.log $(VIEWS_WORK)/check_abstract_blocked.log
 
-.PHONY: views
+.PHONY: views views-models-selftest
 
 # Build every view, then fail on any missing or empty file
 views: $(VIEWS_FILES) $(VIEWS_CHECKS)
@@ -55,12 +55,40 @@ $(VIEWS_LAYOUT) &: $(VIEWS_ODB) $(VIEWS_MK_DIR)/views_abstract.tcl
 	$(call views_step,$(VIEWS_OPENROAD) $(VIEWS_MK_DIR)/views_abstract.tcl,abstract,writing the abstract and netlists,$(VIEWS_LAYOUT))
 
 # Timing model and parasitics of each corner
-$(VIEWS_NAME)_%.lib $(VIEWS_NAME)_%.spef: $(VIEWS_ODB) $(VIEWS_MK_DIR)/views_timing.tcl \
+$(VIEWS_NAME)_%.lib $(VIEWS_NAME)_%.spef: $(VIEWS_ODB) $(VIEWS_MK_DIR)/views_timing.tcl $(VIEWS_MK_DIR)/views_libs.tcl \
     $(VIEWS_ROOT)/constraints/tarvos_itp_views.sdc $(VIEWS_ROOT)/constraints/tarvos_itp_func.sdc
 	$(call views_step,CORNER=$* $(VIEWS_OPENROAD) $(VIEWS_MK_DIR)/views_timing.tcl,timing_$*,writing the $* model and SPEF,$(VIEWS_NAME)_$*.lib $(VIEWS_NAME)_$*.spef)
 
 $(VIEWS_NAME)_arcs.txt: $(VIEWS_MODELS) $(VIEWS_MK_DIR)/views_arcs.py
 	$(call views_step,$(VIEWS_PYTHON) $(VIEWS_MK_DIR)/views_arcs.py $@ $(VIEWS_MODELS),arcs,comparing the corners,$@)
+
+# Models against the block at its ports
+VIEWS_FIGURES := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/block_$(corner).txt)
+
+$(VIEWS_WORK)/block_%.txt: $(VIEWS_NAME)_%.spef $(VIEWS_ODB) $(VIEWS_MK_DIR)/views_models.tcl $(VIEWS_MK_DIR)/views_libs.tcl \
+    $(VIEWS_ROOT)/constraints/tarvos_itp_views.sdc $(VIEWS_ROOT)/constraints/tarvos_itp_func.sdc
+	$(call views_step,CORNER=$* VIEWS_FIGURES=$@ $(VIEWS_OPENROAD) $(VIEWS_MK_DIR)/views_models.tcl,block_$*,timing the $* block at its ports,$@)
+
+$(VIEWS_NAME)_models.txt: $(VIEWS_MODELS) $(VIEWS_FIGURES) $(VIEWS_MK_DIR)/views_models.py
+	$(call views_step,$(VIEWS_PYTHON) $(VIEWS_MK_DIR)/views_models.py --report $@ --models $(VIEWS_MODELS) \
+	  --figures $(VIEWS_FIGURES),check_models,comparing the models with the block,$@)
+
+# Run the comparison on a saved case that must pass and on one moved arc that must fail
+VIEWS_MODELS_CASES := $(VIEWS_ROOT)/tests/cases/views_models
+
+views-models-selftest:
+	@echo "views-models-selftest: saved model, expecting a pass"
+	@$(VIEWS_PYTHON) $(VIEWS_MK_DIR)/views_models.py --report /dev/null --models $(VIEWS_MODELS_CASES)/good_slow.lib \
+	  --figures $(VIEWS_MODELS_CASES)/block_slow.txt || { echo "views-models-selftest: FAIL on the saved model"; exit 1; }
+	@echo "views-models-selftest: model with a moved arc, expecting a failure"
+	@output=$$($(VIEWS_PYTHON) $(VIEWS_MK_DIR)/views_models.py --report /dev/null \
+	  --models $(VIEWS_MODELS_CASES)/moved_slow.lib --figures $(VIEWS_MODELS_CASES)/block_slow.txt); status=$$?; \
+	echo "$$output"; \
+	if [ $$status -eq 0 ]; then echo "views-models-selftest: FAIL, the moved arc passed"; exit 1; fi; \
+	if [ "$$(echo "$$output" | grep -c ': FAIL ')" != 1 ] || \
+	  ! echo "$$output" | grep -q ': FAIL slow history setup: hist_valid rise against clk'; then \
+	  echo "views-models-selftest: FAIL, the moved arc is not the only one reported"; exit 1; fi; \
+	echo "views-models-selftest: PASS"
 
 # Layout, constraints and layer report
 $(VIEWS_NAME).gds: $(VIEWS_GDS)
@@ -95,6 +123,19 @@ VIEWS_CHECK_TRACKS = $(VIEWS_PYTHON) $(VIEWS_MK_DIR)/views_check_tracks.py --lef
 $(VIEWS_WORK)/check_abstract.log: $(VIEWS_NAME).lef $(VIEWS_ODB) $(VIEWS_MK_DIR)/views_check_abstract.tcl
 	$(call views_step,$(VIEWS_CHECK_ABSTRACT),check_abstract.run,reading the abstract back,)
 	@mv $(VIEWS_WORK)/check_abstract.run.log $@
+
+# Block one reserved M6 track in a copy of the abstract, which the check must refuse
+$(VIEWS_WORK)/check_abstract_blocked.log: $(VIEWS_NAME).lef $(VIEWS_ODB) $(VIEWS_MK_DIR)/views_check_abstract.tcl
+	@mkdir -p $(VIEWS_WORK)
+	@echo "views: reading back an abstract with one reserved M6 track blocked"
+	@awk '/^    LAYER M6 /{print; getline; print; split($$0, field, " "); \
+	  printf "     RECT  %s 0.200 %s 0.340 ;\n", field[2], field[4]; next} {print}' $< > $(VIEWS_WORK)/blocked.lef
+	@if VIEWS_LEF=$(VIEWS_WORK)/blocked.lef $(VIEWS_OPENROAD) $(VIEWS_MK_DIR)/views_check_abstract.tcl \
+	    > $(VIEWS_WORK)/check_abstract_blocked.run.log 2>&1; then \
+	  echo "views: FAIL, the abstract with a blocked track passed"; exit 1; fi
+	@grep -E '^views_check_abstract: FAIL open_M6: .*, 1 not open' $(VIEWS_WORK)/check_abstract_blocked.run.log || \
+	  { echo "views: FAIL, the blocked track was not the reported failure"; exit 1; }
+	@mv $(VIEWS_WORK)/check_abstract_blocked.run.log $@
 
 $(VIEWS_WORK)/check_tracks.log: $(VIEWS_NAME).lef $(VIEWS_NAME).gds $(VIEWS_NAME)_layers.txt \
     $(VIEWS_MK_DIR)/views_check_tracks.py
