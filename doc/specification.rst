@@ -620,6 +620,13 @@ them, is undone, and the delay buffer is fed from one level higher instead, so t
 front of it but still drives its loads from beside them. Leaf nets whose flops all lie more than 70 ps ahead of the latest flop then get a copy of their
 driver in front, in rounds on placement estimates and once more on a trial global route.
 
+The builder also gathers scattered flops of the ungated tree into leaf nets up to 90 um across, and a leaf
+driver at one end of such a net gave up to 88 ps of flop clock slew at SS, where sign-off allows 60 ps at TT
+(about 62 ps at SS). Every leaf net with a flop above 50 ps at SS therefore gives its slow flops a copy of its
+driver at their centre, fed from the same net so that the level count stays. This runs before the bypass, after
+the macro feeds, and on the trial global route, which is then run again, because the route estimate read the
+slowest leaves up to 10 ps slower than the placement estimate.
+
 Each macro gets a BUFx12f in front of its pin edge, because its two clock pins load 50 fF. The buffer is fed
 from the tap of the ungated tree that lands the macro closest to 25 ps ahead of the mean flop arrival at SS,
 and to the same share of the mean at FF (about 15 ps). An advance within 8 ps of either end of the 0 to 40 ps
@@ -647,7 +654,8 @@ and base-5, while register-to-register paths move with their own clocks. The flo
 same slack as sign-off once both corners read the extracted parasitics. The ECO times the routed block
 with sign-off's own parasitics and agrees with it within 1 ps, so it repairs setup by threshold swaps, which
 keep every wire, and adds a cell only where a limit itself is missed, with 1 ps in hand. Clock leaf splits
-in the ECO moved the routed tree by up to 24 ps, so the flow removes their causes before routing instead.
+in the ECO moved the routed tree by up to 24 ps, so the clock tree stage splits slow leaves before routing
+instead.
 
 On the placement of the trials, this strategy needs 1,690 hold buffers (172.5 um2) where BUFx2 at a 20 ps
 margin needed 6,580 (479.7 um2). Most of them sit on scan links (926) and core port paths (571). The macro

@@ -48,12 +48,20 @@ final: route
 	$(ORFS) finish
 
 # Rebuild the block and judge it
-# The timing ECO on the routed base run writes the eco variant, which sign-off
-# and the project's checks read. The checks run even when sign-off fails, and
-# either failure fails the target.
+# Two timing ECO rounds on the routed base run write the eco variant, which
+# the views, sign-off and the project's checks read. The second round times
+# the first one's routed changes on extracted parasitics, since in base-7 the
+# first round's estimate of its resized clock buffers was 0.7 ps short on
+# insertion and 2.7 ps long on FF hold. It aims 1 ps further inside the
+# insertion limit and 2 ps further inside hold. Sign-off compares the
+# committed views with the ones just built. Every step runs even when an
+# earlier one fails, and any failure fails the target.
 signoff: final
-	$(MAKE) --no-print-directory -f $(FLOW_MK_DIR)/flow.mk eco ECO_FROM=base FLOW_VARIANT=eco
+	$(MAKE) --no-print-directory -f $(FLOW_MK_DIR)/flow.mk eco ECO_FROM=base FLOW_VARIANT=eco_1
+	$(MAKE) --no-print-directory -f $(FLOW_MK_DIR)/flow.mk eco ECO_FROM=eco_1 FLOW_VARIANT=eco \
+	  ECO_INSERTION=348 ECO_HOLD_MARGIN=3
 	cd $(FLOW_ROOT) && status=0; \
+	  $(MAKE) --no-print-directory -j 3 views || status=1; \
 	  signoff run signoff/tarvos_itp.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	  $(MAKE) --no-print-directory -f $(FLOW_ROOT)/scripts/checks.mk project-checks || status=1; \
 	  exit $$status
