@@ -271,10 +271,9 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 for {set round 1} {$round <= 2} {incr round} {
   lassign [arrival_spread [clock_pin_arrivals [lindex [clock_sink_pins] 0]] slow] count low high mean
-  if {$high <= $::env(ECO_INSERTION)} {
+  if {$high <= $::env(ECO_INSERTION) || ![upsize_latest_leaves 4]} {
     break
   }
-  upsize_latest_leaves 4
 }
 
 # Delay each shift check short of the margin at its own pin
