@@ -564,3 +564,125 @@ proc split_slow_leaves {limit rounds refresh} {
   }
   return $total
 }
+
+# Find the driving instance terminal of a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Find the next larger buffer of the same threshold voltage
+proc next_buffer_size {inst} {
+  set old [$inst getMaster]
+  if {![regexp {^BUFx([0-9]+)[a-z]*_(ASAP7_75t_[A-Z]+)$} [$old getName] -> size flavor]} {
+    return ""
+  }
+  foreach next {12 16f 24} {
+    set candidate [[ord::get_db] findMaster BUFx${next}_$flavor]
+    if {$candidate ne "NULL" && [$candidate getWidth] > [$old getWidth]} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+# Speed up the clock buffers that set the insertion delay
+# The clock tree stage and the ECO both use this. The drivers of every leaf net whose latest flop lies within the window of
+# the latest flop of all go up one size together, which moved base-7's latest
+# flop from 352.3 to 349.4 ps in two rounds. A larger buffer loads the net
+# above it, though, and in base-7's second ECO round four leaf copies on one
+# net moved the latest flop out from 350.1 to 353.4 ps. When the step together
+# moves the latest flop out or takes the skew past 75 ps and past its value
+# before, it is undone, and each of those drivers and each buffer above the
+# latest flop's leaf is tried alone.
+proc upsize_latest_leaves {window} {
+  lassign [clock_sink_pins] flops macros
+  lassign [arrival_spread [clock_pin_arrivals $flops] slow] count low high mean
+  set start $high
+  set arrivals [clock_pin_arrivals $flops]
+  set drivers {}
+  set latest_pin ""
+  foreach pin $flops {
+    set name [get_full_name $pin]
+    if {![dict exists $arrivals $name slow]} {
+      continue
+    }
+    set arrival [dict get $arrivals $name slow]
+    if {$arrival >= $high} {
+      set latest_pin $pin
+    }
+    if {$arrival > $high - $window} {
+      set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+      if {$driver ne "" && [$driver getInst] ni $drivers} {
+        lappend drivers [$driver getInst]
+      }
+    }
+  }
+
+  # Try the leaf drivers one size up together
+  set swapped {}
+  foreach inst $drivers {
+    set master [next_buffer_size $inst]
+    if {$master ne ""} {
+      lappend swapped $inst [$inst getMaster]
+      $inst swapMaster $master
+    }
+  }
+  if {[llength $swapped]} {
+    lassign [arrival_spread [clock_pin_arrivals $flops] slow] count new_low new_high mean
+    if {$new_high < $high - 0.05 && $new_high - $new_low <= max($high - $low, 75.0)} {
+      foreach {inst old} $swapped {
+        puts "Clock upsize: [$inst getName] [$old getName] -> [[$inst getMaster] getName] for the latest flops"
+      }
+      puts [format "Clock upsize: latest flop %.1f ps before, %.1f ps after" $start $new_high]
+      return [expr {[llength $swapped] / 2}]
+    }
+    foreach {inst old} $swapped {
+      $inst swapMaster $old
+    }
+    puts [format "Clock upsize: %d leaf drivers up together gave %.1f ps latest and %.1f ps skew, undone" \
+      [expr {[llength $swapped] / 2}] $new_high [expr {$new_high - $new_low}]]
+  }
+
+  # Add the buffers above the latest flop's leaf
+  if {$latest_pin ne ""} {
+    set driver [net_driver [[sta::sta_to_db_pin $latest_pin] getNet]]
+    while {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set inst [$driver getInst]
+      if {$inst ni $drivers} {
+        lappend drivers $inst
+      }
+      set input [[$inst findITerm A] getNet]
+      set driver [expr {$input eq "NULL" ? "" : [net_driver $input]}]
+    }
+  }
+
+  # Try each buffer one size up alone
+  set resized 0
+  foreach inst $drivers {
+    set old [$inst getMaster]
+    set master [next_buffer_size $inst]
+    if {$master eq ""} {
+      continue
+    }
+    $inst swapMaster $master
+    lassign [arrival_spread [clock_pin_arrivals $flops] slow] count new_low new_high mean
+    if {$new_high < $high - 0.05 && $new_high - $new_low <= max($high - $low, 75.0)} {
+      puts [format "Clock upsize: %s %s -> %s, latest flop %.1f to %.1f ps" [$inst getName] [$old getName] \
+        [$master getName] $high $new_high]
+      set high $new_high
+      set low $new_low
+      incr resized
+    } else {
+      $inst swapMaster $old
+      puts [format "Clock upsize: %s stays %s, one size up gave %.1f ps latest and %.1f ps skew" [$inst getName] \
+        [$old getName] $new_high [expr {$new_high - $new_low}]]
+    }
+  }
+  puts [format "Clock upsize: latest flop %.1f ps before, %.1f ps after" $start $high]
+  return $resized
+}
