@@ -26,6 +26,11 @@ export CLOCK_TRIM_WINDOW ?= 70
 # Routing added 5 ps in run base-5 (347 ps at the tree, 352 routed).
 export CLOCK_INSERTION_TARGET ?= 335
 
+# Latest flop aimed at on the trial global route, in ps at SS
+# The tree routed 13 to 18 ps under the trial route's figure in base-6 and
+# base-7, so 356 ps leaves about 10 ps under the 350 ps limit.
+export CLOCK_ROUTE_INSERTION_TARGET ?= 356
+
 # Macro clock advance aimed at, in ps ahead of the flop mean at SS
 # The window is 0 to 40 ps at both corners. An advance within the guard of
 # either end counts as a miss, and the guard scales with the flop mean at FF.

@@ -47,17 +47,6 @@ estimate_parasitics -placement
 # early leaf nets
 split_slow_leaves $::env(CLOCK_LEAF_SLEW) 3 {estimate_parasitics -placement}
 pull_late_branches $::env(CLOCK_INSERTION_TARGET) {estimate_parasitics -placement}
-
-# Speed up the buffers above the latest flops
-# The bypass stopped at 344 ps in base-7, which routed at 352 ps and left the
-# ECO to upsize leaf buffers on estimates that routing missed by up to 1.5 ps.
-for {set round 1} {$round <= 3} {incr round} {
-  lassign [arrival_spread [clock_pin_arrivals [lindex [clock_sink_pins] 0]] slow] count low high mean
-  if {$high <= $::env(CLOCK_INSERTION_TARGET) || ![upsize_latest_leaves 4]} {
-    break
-  }
-  estimate_parasitics -placement
-}
 trim_early_leaves $::env(CLOCK_TRIM_WINDOW) 3 {estimate_parasitics -placement}
 
 # Give each macro a clock buffer in front of its pin edge
@@ -146,6 +135,20 @@ if {[split_slow_leaves $::env(CLOCK_LEAF_SLEW) 1 {}]} {
   report_clock_arrivals "Trial global route after splits"
 }
 report_leaf_slew $::env(CLOCK_LEAF_SLEW) "Trial global route"
+
+# Speed up the buffers above the latest flops
+# The tree routed at 352 ps in base-7, 13 ps under the trial route's figure,
+# and left the ECO to upsize leaf buffers on estimates that routing missed by
+# up to 1.5 ps. Upsized here, the buffers are placed and routed with the rest.
+# Done on placement estimates after the bypass, it took the latest flop from
+# 341 to 339 ps, yet the tree as built came out at 351 ps with 80 ps of skew.
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [arrival_spread [clock_pin_arrivals [lindex [clock_sink_pins] 0]] slow] count low high mean
+  if {$high <= $::env(CLOCK_ROUTE_INSERTION_TARGET) || ![upsize_latest_leaves 4]} {
+    break
+  }
+}
+report_clock_arrivals "Trial global route after upsizing"
 trim_early_leaves $::env(CLOCK_TRIM_WINDOW) 1 {}
 detailed_placement
 check_placement -verbose
