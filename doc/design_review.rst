@@ -151,7 +151,7 @@ Closure findings
 
 A reading of the first signed-off database (the ECO of run base-5) against the requirements gave seven more
 findings. Each was traced to its cause in the trials of runs/trials-6.rst and fixed in the flow, except where
-the last column says otherwise.
+the last column says otherwise. The clean runs of runs/base-7.rst gave two more (DR-22 and DR-23).
 
 .. list-table::
    :header-rows: 1
@@ -202,14 +202,33 @@ the last column says otherwise.
    * - DR-20
      - The ECO's first detailed-route pass reroutes nets across the block and cost about 4 ps of setup.
      - low
-     - The router rebuilds every net from its guides, but an ECO of two data splits and 123 rerouted nets
-       on base-6b kept the tree exactly and lost 0.7 ps. The damage came from the ECO's clock leaf splits,
-       which moved the routed insertion by 24 ps. The ECO now adds a cell only where a limit is missed and
-       skips routing when it adds none, and the flow removes the causes of the splits before routing.
-     - runs/base-6.rst
+     - The router keeps the wires of every net that it does not have to change. In base-7 the ECO's route
+       changed 14 of 32,769 nets, every one on a resized cell. The damage in base-5 and base-6 came from the
+       ECO's clock leaf splits, which the clock tree stage now makes before routing (DR-22), and from the
+       estimate of resized clock buffers (DR-23).
+     - runs/base-7.rst (the base and eco DEF files compared net by net)
    * - DR-21
      - A mutant of bit 18 of a 32-bit event counter survived, because no test reached 2^18 events.
      - low
      - The ``counters`` test holds one resolve pattern for about a million cycles, so that ``SWEEP_DROPS``,
        which counts at most one event in four cycles, passes 2^18.
      - the mutants check: the bit-18 mutant of ``regs.counter[7]`` now fails ``counters``
+   * - DR-22
+     - Four clock leaf nets of the ungated tree, gathered by the tree builder from flops up to 90 um apart,
+       gave 72 to 88 ps of flop clock slew at SS on placement estimates and up to 103 ps routed, where
+       sign-off allows 60 ps at TT. Only the ECO found them, and its splits after routing moved the tree.
+     - high
+     - The clock tree stage gives the slow flops of every leaf net over 50 ps at SS a copy of the driver at
+       their centre, on placement estimates and again on the trial global route, or moves the driver when
+       all its loads are slow.
+     - sign-off's clock slew check at TT: 39.8 ps worst on base-9, no pin over 60 ps, and no leaf split in its ECO
+   * - DR-23
+     - The routed tree came out at 352 ps in base-7, and the ECO's leaf buffer upsizes, judged on global
+       route estimates of the nets they change, missed routing by 0.7 to 1.5 ps: 350.1 ps after one round
+       and 351 ps after a second, with FF hold at -0.4 ps after the first.
+     - medium
+     - The clock tree stage upsizes the buffers above the latest flops on the trial global route, toward
+       356 ps, where routing has come out 13 to 18 ps lower. The ECO undoes an upsize step that moves the
+       latest flop out, and a second ECO round times the first one's routed changes on extracted
+       parasitics.
+     - the clock check: 347.8 ps at SS on base-9, with no clock buffer changed by its ECO

@@ -32,6 +32,40 @@ Either reset can be asserted alone. After the core reset the block runs an init 
 ``pred_hit`` low, so the fetch unit can run through the sweep without waiting. Register accesses made while the core
 is in reset are held by the port and carried out afterwards.
 
+Clock at the block pin
+----------------------
+
+The block's own tree starts at a BUFx16f root buffer next to the ``clk`` pin in the south-west corner, so the
+core's spine must deliver only the edge at that pin. The block's figures in the table below are timed from the
+pin with the slew of a ``BUFx2_ASAP7_75t_R`` driver, and they are in the timing models. Balance the spine to the
+pin and add the block's insertion delay from the model, not a figure of your own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run base-9
+     - SS
+     - FF
+   * - insertion delay, latest flop
+     - 347.8 ps
+     - 222.3 ps
+   * - mean flop arrival
+     - 304 ps
+     - 190 ps
+   * - skew over the flops
+     - 76.3 ps
+     - 52.8 ps
+   * - port registers from the mean
+     - at most 40.8 ps (one flop 0.8 ps beyond the 40 ps target)
+     - at most 29.1 ps
+   * - macro clocks ahead of the mean
+     - 8.7 to 36.7 ps
+     - 4.6 to 19.5 ps
+
+The port budgets above count from the mean flop arrival, so a core register that launches into the block or
+captures from it should see the block's mean arrival as its own clock edge. ``cfg_clk`` enters beside ``clk``
+and clocks 94 flops of the register port.
+
 Port budgets
 ------------
 
@@ -70,17 +104,18 @@ output comes straight from a flop, so the core level can budget the wires on its
 Test
 ----
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 7 holds the ``cfg_clk`` flops, and chains 0 to 6
-the ``clk`` flops. The chains use ``SDFH`` flops, whose only output is inverted, so a chain inverts its data once
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 7 holds the 94 ``cfg_clk`` flops, and chains 0
+to 6 the ``clk`` flops, 634 or 635 each. The chains use ``SDFH`` flops, whose only output is inverted, so a chain inverts its data once
 for every flop on it. Hold ``scan_en`` and ``test_mode`` low in functional operation. In ``test_mode`` the reset
 synchronizers are bypassed and both resets follow their pins. Shift runs at 100 MHz on both clocks.
 
 Power and routing over the block
 --------------------------------
 
-The block's supply pins are its M9 straps, over a mesh on M8 and M9. The block's own static IR drop stays within
-its share of the 2% limit, and the core level's drop adds to it, so the core grid must leave the rest of the 2% for
-the block. Signals and clocks inside the block use M1 to M7. Every fourth track of M6 and M7 carries no shape of
+The block's supply pins are its M9 straps, over a mesh on M8 and M9. Fed at those pins with ideal supplies, the
+block's own static IR drop is 1.10% on VDD and 1.00% on VSS (run base-9, 147.9 mW at TT with the
+workload test), and the core level's drop adds to it, so the core grid must keep its own share within the rest
+of the 2% limit. Signals and clocks inside the block use M1 to M7. Every fourth track of M6 and M7 carries no shape of
 the block over its whole area, and the LEF abstract shows those tracks open, so the core can route over the block
 on them.
 
@@ -117,6 +152,8 @@ a check of the abstract fails, or when any file below is missing or empty.
      - layer report, with the clock wire by layer and the routed wire on reserved tracks
    * - ``tarvos_itp_arcs.txt``
      - a few arcs of the three timing models side by side
+   * - ``tarvos_itp_models.txt``
+     - every port arc of the models against the routed block's own timing, by interface and corner
 
 Abstract
 ~~~~~~~~
@@ -149,13 +186,14 @@ The openings fall on your M6 and M7 tracks when the block is placed unmirrored (
 multiple of 0.064 um in both directions, since the platform's tracks on both layers start at 0.016 um
 with a pitch of 0.064 um.
 
-``make views`` checks the abstract in two ways. A fresh openroad session reads it with the platform's
+``make views`` checks the abstract in three ways. A fresh openroad session reads it with the platform's
 technology LEF and compares it with the database: the outline, every pin shape, the supply pins on M9,
 the cover of M1 to M5, and every track of M6 and M7, which must be open over the reserved tracks and
 covered elsewhere. A KLayout script then compares the GDS with the abstract. No shape on M6 or M7 may
 reach into an opening, any shape within 0.040 um of an opening must be a single wire, and every shape on
 M8 and M9 must lie under an obstruction or a pin. The same script reads the routed wire on reserved
-tracks from the layer report, which must be zero on both layers.
+tracks from the layer report, which must be zero on both layers. Last, a copy of the abstract with one
+reserved M6 track covered is read back, and the first check must report that track and nothing else.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -192,6 +230,17 @@ rules describe one process corner, so the three SPEF files hold the same values.
 inputs are negative, because they are counted at the ``clk`` pin and the clock tree's insertion delay is
 longer than the path from an input to its flop. A check compares the three models and fails unless the
 output delays and the clock insertion delay grow from fast to slow.
+
+A second check reads each model back and compares its port arcs with the routed block's own timing at the
+same corner: setup and hold at every fetch, history, resolve, redirect and register port input, and clock to
+output at every prediction output and at ``cfg_ack`` and ``cfg_rdata``. The block is timed in a session of its
+own, from the same SPEF and SDC, without derates, and any arc more than 2 ps or 2% apart (whichever is
+larger) fails ``make views``. On run base-9 the worst difference was 2.0 ps, at ``pred_target[23]`` rising
+at the slow corner, against a bound of 7.5 ps.
+
+The LEF and the slow and fast models of the signed-off run are committed in ``views/``, and every sign-off
+run compares them with the ones that ``make views`` has just built, so a change to the block that moves
+them fails sign-off until they are committed again.
 
 The SDC files are copies of the block's own constraints. Their port budgets come from the sign-off
 tool's helper, which they source, so they need that tool on ``PATH``. The models cover the functional

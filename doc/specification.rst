@@ -627,6 +627,13 @@ driver at their centre, fed from the same net so that the level count stays. Thi
 the macro feeds, and on the trial global route, which is then run again, because the route estimate read the
 slowest leaves up to 10 ps slower than the placement estimate.
 
+The trial global route reads the tree 13 to 18 ps later than it routes, and it is the last point before
+routing where the leaf wires are timed on their layers. There the drivers of the latest leaf nets go up one
+size together, toward 356 ps, and the step is undone if the latest flop moves out or the skew passes 75 ps,
+because a larger buffer loads the net above it. Each of those drivers and each buffer above the latest flop
+is then tried alone. In run base-9 this took the trial route from 364.6 to 358.6 ps and its skew from 79 to
+73 ps, and the tree routed at 348 ps.
+
 Each macro gets a BUFx12f in front of its pin edge, because its two clock pins load 50 fF. The buffer is fed
 from the tap of the ungated tree that lands the macro closest to 25 ps ahead of the mean flop arrival at SS,
 and to the same share of the mean at FF (about 15 ps). An advance within 8 ps of either end of the 0 to 40 ps
@@ -655,10 +662,13 @@ same slack as sign-off once both corners read the extracted parasitics. The ECO 
 with sign-off's own parasitics and agrees with it within 1 ps, so it repairs setup by threshold swaps, which
 keep every wire, and adds a cell only where a limit itself is missed, with 1 ps in hand. Clock leaf splits
 in the ECO moved the routed tree by up to 24 ps, so the clock tree stage splits slow leaves before routing
-instead.
+instead. The ECO runs twice. The first round works on the routed base variant, and the second times the first
+one's routed changes on extracted parasitics, with 3 ps of hold in hand and the latest flop aimed at 348 ps,
+because in base-7 the routed nets of resized cells came out 0.7 to 2.7 ps from the ECO's estimate.
 
 On the placement of the trials, this strategy needs 1,690 hold buffers (172.5 um2) where BUFx2 at a 20 ps
-margin needed 6,580 (479.7 um2). Most of them sit on scan links (926) and core port paths (571). The macro
+margin needed 6,580 (479.7 um2). Most of them sit on scan links (926) and core port paths (571). The closing run base-9 has 1,498 (150.1 um2): 693 on scan links, 546 on
+core port paths, 256 elsewhere and 3 at macro inputs. The macro
 inputs need almost none, because the macro clock advance covers most of their 50 ps hold time.
 
 Power grid and yield rules

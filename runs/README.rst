@@ -237,3 +237,75 @@ run that changed the design or the flow.
      - 4,537.1
      - 166.10 x 110.70
      - `base-6 <base-6.rst>`_
+   * - split
+     - placement of base-6, commit 9635812
+     - clock tree, trial route; detailed route stopped (DRT-0222)
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - 
+     - 166.10 x 110.70
+     - `base-7 <base-7.rst>`_
+   * - base-7
+     - commit d8bc37b, clean make signoff
+     - routed, ECO, signed off (OPEN)
+     - -3.8 (base), +4.6 (eco)
+     - -0.007 (base), 0 (eco)
+     - +2.3 (base), -0.4 (eco, FF)
+     - 0
+     - 0 router markers
+     - 36,644
+     - 4,368.8
+     - 166.10 x 110.70
+     - `base-7 <base-7.rst>`_
+   * - eco_2, eco_t2
+     - second ECO round on base-7's eco, commits e6f51a6, 1da2247
+     - ECO routed
+     - +12.6 (eco_t2)
+     - 0
+     - +1.1 (eco_t2, FF)
+     - 0
+     - 0 router markers
+     - 
+     - 
+     - 166.10 x 110.70
+     - `base-7 <base-7.rst>`_
+   * - base-8
+     - commit 1da2247, clean make signoff
+     - routed, two ECO rounds, signed off (FAIL, stale pending row)
+     - -3.8 (base), +12.6 (eco)
+     - -0.007 (base), 0 (eco)
+     - +2.3 (base), +1.1 (eco, FF)
+     - 0
+     - 0 router markers
+     - 
+     - 4,368.9
+     - 166.10 x 110.70
+     - `base-7 <base-7.rst>`_
+   * - base-9a
+     - commit 59c880f, clean make signoff
+     - stopped after the clock tree
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - 
+     - 166.10 x 110.70
+     - `base-7 <base-7.rst>`_
+   * - base-9
+     - commit 6fccb0b, clean make signoff
+     - routed, two ECO rounds, views, signed off (see record)
+     - -3.2 (base), +12.8 (eco)
+     - -0.004 (base), 0 (eco)
+     - -0.6 (base), +4.3 (eco, FF)
+     - 0
+     - 0 router markers
+     - 36,601
+     - 4,363.5
+     - 166.10 x 110.70
+     - `base-7 <base-7.rst>`_

@@ -9,6 +9,19 @@ synth = "build/flow/results/asap7/tarvos_itp/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/tarvos_itp/eco/6_final.odb"
 gds = "build/flow/results/asap7/tarvos_itp/eco/6_final.gds"
 
+# Hand-off views, committed from the signed-off run and built again by make views
+[[rebuilt]]
+committed = "views/tarvos_itp.lef"
+built = "build/views/tarvos_itp.lef"
+
+[[rebuilt]]
+committed = "views/tarvos_itp_slow.lib"
+built = "build/views/tarvos_itp_slow.lib"
+
+[[rebuilt]]
+committed = "views/tarvos_itp_fast.lib"
+built = "build/views/tarvos_itp_fast.lib"
+
 # Modes
 [[mode]]
 name = "func"

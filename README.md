@@ -8,46 +8,48 @@ tagged tables, a tagless base table, a 32-entry region table and a 32-slot check
 
 <img src="doc/images/routed_small.png" alt="Routed tarvos_itp" width="360">
 
-The picture shows the GDS of run base-6 (`make signoff` from a clean checkout of commit 6ba7b3f, variant
+The picture shows the GDS of run base-9 (`make signoff` from a clean checkout of commit 6fccb0b, variant
 `eco`), drawn by scripts/layout_picture.py: the five checkpoint macros on the west edge, the 16 table macros in two
 rows of four tables facing their channels, and the centre band between the rows. The placed view is in
 doc/images/placed.png.
 
 ## Status
 
-The block is **not signed off**. `make signoff` ran end to end from a clean checkout (run base-6,
-[runs/base-6.rst](runs/base-6.rst)), and `signoff run` on its result gives **SIGNOFF FAIL**. The routed base
-variant met the clock targets before the ECO, but the ECO had to split four clock leaves whose slew passed the TT
-limit, and its route then moved the tree: FF hold fell to -13.8 ps and the insertion, skew and port register
-figures passed their limits. The earlier SIGNOFF PASS (variant `eco` of run base-5) cannot be rebuilt by the
-committed flow and is superseded. Misses stand in signoff/pending. The figures below are from base-6, a clean
-checkout of commit 6ba7b3f; [runs/README.rst](runs/README.rst) lists the runs.
+`make signoff` ran end to end from a clean checkout of commit 6fccb0b (run base-9,
+[runs/base-7.rst](runs/base-7.rst)) with no stage run by hand. Its own sign-off run passed every check but
+one item, the pending row of FF hold that the run no longer needed. With that row removed and the run's views
+committed, `signoff run --record` on the same build gives **SIGNOFF PASS**. Two of the project's own
+checks still miss and stand in signoff/pending: one port register, `predict.pred_valid`, lies 0.8 ps
+beyond the 40 ps window at SS, and 97.7 um of clock wire above the last buffer level lies off M6 and M7 in
+runs of up to 2.4 um beside pins. The sign-off command passes, but the block does not yet meet every target
+of the requirements, and `signoff run --release`, which allows nothing open, fails on those two rows. The
+figures below are from base-9; [runs/README.rst](runs/README.rst) lists the runs.
 
-| Target | Limit | base-6, `eco` (the signed-off variant) | base-6, `base` (before the ECO) |
+| Target | Limit | base-9, `eco` (the signed-off variant) | base-9, `base` (before the ECO) |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF FAIL (hold at FF) | not run |
-| Routed setup WNS, `func` at SS | >= 0 | +14.2 ps | -29.4 ps |
-| Routed hold WNS, `func` and `shift` at FF | >= 0 | -13.8 ps, 9 endpoints (scan links) | +3.1 ps |
-| Insertion delay at SS / FF | 350 ps | 364.8 / 236.4 ps | 349 / 227 ps |
-| Flop clock skew at SS / FF | 80 ps | 84.6 / 63.1 ps | 69 / 53 ps |
-| Port registers from the mean at SS / FF | 40 ps | +56.1 / +42.4 ps worst | -27 to +37 / -12 to +33 ps |
-| Macro clock advance at SS / FF | 0 to 40 ps early | 13.5 to 32.5 / 7.6 to 18.1 ps | 13 to 31 / 7 to 18 ps |
-| Clock pin slew at TT | 60 ps | passes (four leaves split by the ECO) | four leaves over 62 ps at SS, which the ECO split |
-| Data slew at SS | 0.32 ns | passes | passes the ECO's 310 ps |
-| Utilization, routed | 52% +- 1 | 51.89% | 51.87% |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (after the stale hold row was removed) | not run |
+| Routed setup WNS, `func` at SS | >= 0 | +12.8 ps | -3.2 ps |
+| Routed hold WNS, `func` and `shift` at FF | >= 0 | +4.3 ps | -0.6 ps |
+| Insertion delay at SS / FF | 350 ps | 347.8 / 222.3 ps | 348 / 223 ps |
+| Flop clock skew at SS / FF | 80 ps | 76.3 / 52.8 ps | 77 / 53 ps |
+| Port registers from the mean at SS / FF | 40 ps | +40.8 (one flop, open) / +29.1 ps worst | -32 to +37 / -20 to +28 ps |
+| Macro clock advance at SS / FF | 0 to 40 ps early | 8.7 to 36.7 / 4.6 to 19.5 ps | 9 to 37 / 5 to 20 ps |
+| Clock pin slew at TT | 60 ps | 39.8 ps, no leaf split after routing | |
+| Data slew at SS | 0.32 ns | passes | |
+| Utilization, routed | 52% +- 1 | 51.81% | |
 | Aspect ratio, SLVT share | 1.5:1, 25% | 166.10 x 110.70 um core (1.5005), 8.6% | |
-| Clock wire above the last buffer off M6/M7 | 0 | 108.4 um | |
+| Clock wire above the last buffer off M6/M7 | 0 | 97.7 um (open) | |
 | Wire on reserved M6/M7 tracks, padding, pin edges, scan shift of 8 chains | pass | pass | |
 | Die | at most 19,850 um2 | 18,990 um2 (168.26 x 112.86 um) | same |
-| Hold buffers | | 1,630 (159.2 um2) | 1,615 (158.1 um2), 6,790 in base-5 |
+| Hold buffers | | 1,498 (150.1 um2) and 4 ECO delay cells | 1,498 (150.1 um2), 6,790 in base-5 |
 | Bench runs against the model, RTL and both netlists | all pass | 12 of 12, gatesim 24 of 24 | |
 | Mutants caught, all / control | 85% / 70% | 30 of 30 (one more shown equivalent) / 19 of 20 | |
-| Other sign-off checks | pass | 26 of 27 that apply pass: coverage, equiv, crossings, electrical, clocks, power (148.1 mW), IR, DRC, LVS, routing and the rest | |
-| Time, 8 threads | | 45 min synthesis to route, ECO 10 min | CTS 14 min, detailed route 18 min |
+| Other sign-off checks | pass | all pass: coverage, equiv, crossings, electrical, clocks (pin slew 39.8 ps at TT), power (147.9 mW), IR (1.10%), DRC, LVS, routing, rebuilt views and the rest | |
+| Time, 8 threads | | 45 min synthesis to route, two ECO rounds 25 min, views 6 min, sign-off 16 min | |
 
-The `eco` column comes from `signoff run --record` (runs/signoff.csv) and the project's checks of that run, the
-`base` column from the flow's final report on the extracted parasitics, which agrees with sign-off within
-1 ps. runs/base-6.rst holds the report lines.
+The `eco` column comes from `signoff run --record` (runs/signoff.csv) and the project's checks of run base-9,
+the `base` column from the flow's final report on the extracted parasitics. runs/base-7.rst holds the report
+lines of base-7, base-8 and base-9.
 
 ### RTL freeze
 
@@ -57,23 +59,20 @@ port's synchronizer (doc/design_review.rst, DR-14); its commit gives the reason.
 
 ### Open
 
-- Sign-off fails on FF hold after the ECO (-13.8 ps at nine scan links), and the project's clock checks fail on
-  the ECO variant (insertion 365 ps, skew 85 ps, port registers +56 ps). The base variant met all of them, and
-  an ECO of the same base without clock splits (variant `eco6b`, by hand) passes sign-off's timing and every
-  other check but the TT clock slew (97.9 ps at 26 pins of those four leaves). The
-  ECO splits four clock leaves whose routed slew passes the TT limit, and each split moves the buffers and
-  macro buffers on that tap, which reshaped the tree (runs/base-6.rst). The slow leaves come from the tree
-  builder's level-3 taps of `clk_regs`, which drive flops 45 um away; the flow's checks of leaf slew on
-  placement estimates (50 ps) read them as fast because clock nets are estimated at M6/M7 resistance while leaf
-  nets route on M2/M3. That estimate is the next fix, so that those taps are split before routing.
-- Clock wire above the last buffer level off M6/M7: 100.9 um in run 6b (307 um in base-5), in runs of up to
-  2.4 um on M2 to M5 next to the pins of 70 short nets, mostly between a gated subtree's first buffer and the
-  two beside it. The long trunk runs on M4/M5 are gone since signals route on M2 to M5.
+- Port registers at SS: `predict.pred_valid` lies +40.8 ps from the flop mean (limit 40 ps), the only one of
+  603 port flops beyond it; FF passes at +29.1 ps. The tree stage's port register figure counts the 411 flops
+  that capture the core's inputs and leaves out the 192 that drive `pred_*`, so the flow never aimed at it.
+  Counting those flops in the tree stage's measure is the next fix.
+- Clock wire above the last buffer level off M6/M7: 97.7 um in base-9 (328 um in base-5), in runs of up to
+  2.4 um on M2 to M5 beside pins: short two-pin nets between a clock gate and the buffer next to it, and jogs
+  at the via stacks of longer nets. The global route gives these nets M6/M7 guides, and the detailed router
+  leaves them for a few microns; no router setting holds one net to its guide layers.
+- Both misses are listed in signoff/pending. Sign-off's own checks all pass on base-9's build.
 - The own trunk and H-tree were built once for comparison and are not used (runs/trials-6.rst).
-- The scan chains are stitched by placement; restitching them by clock branch would remove most of the 733
+- The scan chains are stitched by placement; restitching them by clock branch would remove most of the 693
   scan hold buffers.
-- An ECO route rebuilds every net from its guides. It cost under 1 ps when the tree was not split
-  (runs/base-6.rst), and a route that holds untouched wires was studied but not taken into the flow.
+- The ECO's detailed route keeps the wires of every net it does not change (14 of 32,769 nets differed in
+  base-7, all on resized cells), so the held-wire route that was studied is not used.
 - One mutant survives: bit 1 of the port's check counter stuck at 1 counts 0, 3, 2 instead of 0, 1, 2 and
   acknowledges on the same edge, so it is equivalent by inspection. The bit-18 counter mutant is caught by the
   `counters` test.
@@ -100,14 +99,14 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog 13 and P
 
 | Command | What it does |
 |---|---|
-| `make test` | model self-test, the committed cases against the model, the four-state run, and `signoff run --only lock,design,bench,mutants,coverage` |
+| `make test` | model self-test, the committed cases against the model, the four-state run, `signoff run --only lock,design,bench,mutants,coverage`, and the views' model comparison on a saved good case and a case with one moved arc |
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan and placement of the `base` variant under `build/flow/` |
 | `make ci-flow` | placement, the floorplan and scan check, and `signoff run --early` on the placed database |
-| `make signoff` | the flow to GDS, the timing ECO into the `eco` variant, the whole `signoff run`, and the project's checks (`make project-checks`) |
-| `make -f flow/flow.mk eco ECO_FROM=base FLOW_VARIANT=eco` | the timing and slew ECO on the routed `base` run (runs/eco-5.rst, runs/base-6.rst) |
+| `make signoff` | the flow to GDS, two timing ECO rounds (`eco_1`, then the `eco` variant), `make views`, the whole `signoff run --record`, and the project's checks (`make project-checks`) |
+| `make -f flow/flow.mk eco ECO_FROM=base FLOW_VARIANT=eco_1` | one timing and slew ECO round on a routed variant into a new one (runs/base-6.rst, runs/base-7.rst) |
 | `make -f flow/flow.mk htree-trial` | the own trunk and H-tree on the base placement, for comparison with the flow's tree (runs/trials-6.rst) |
-| `make views` | the hand-off views of the routed block in `build/views/` (doc/integration.rst) |
+| `make views` | the hand-off views of the routed block in `build/views/` and their checks (doc/integration.rst); the LEF and the slow and fast models are committed in `views/` |
 
 `.ci/run` runs `make test` and `make ci-flow`.
 
@@ -124,4 +123,5 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog 13 and P
 | `flow/` | flow settings and Tcl hooks |
 | `scripts/` | the project's checks of the layout |
 | `signoff/` | sign-off configuration, locked limits, pending list |
+| `views/` | the committed LEF abstract and timing models of the signed-off run, generated by `make views` |
 | `runs/` | table of runs and their records |
