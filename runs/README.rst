@@ -309,3 +309,15 @@ run that changed the design or the flow.
      - 4,363.5
      - 166.10 x 110.70
      - `base-7 <base-7.rst>`_
+   * - release-1.0
+     - base-9's build at commit d3d6d18
+     - signoff run --release: SIGNOFF PASS
+     - +12.8
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0 router markers
+     - 36,601
+     - 4,363.5
+     - 166.10 x 110.70
+     - `release-1.0 <release-1.0.rst>`_

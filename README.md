@@ -21,9 +21,11 @@ one item, the pending row of FF hold that the run no longer needed. With that ro
 committed, `signoff run --record` on the same build gives **SIGNOFF PASS**. Two of the project's own
 checks still miss and stand in signoff/pending: one port register, `predict.pred_valid`, lies 0.8 ps
 beyond the 40 ps window at SS, and 97.7 um of clock wire above the last buffer level lies off M6 and M7 in
-runs of up to 2.4 um beside pins. The sign-off command passes, but the block does not yet meet every target
-of the requirements, and `signoff run --release`, which allows nothing open, fails on those two rows. The
-figures below are from base-9; [runs/README.rst](runs/README.rst) lists the runs.
+runs of up to 2.4 um beside pins. `signoff run --release` on the same build also gives SIGNOFF PASS, because
+the sign-off command does not judge those two checks, but the block does not yet meet every target of the
+requirements. Release 1.0 is commit d3d6d18 with the release record of
+[runs/release-1.0.rst](runs/release-1.0.rst), and it goes out with those two targets open. The figures below
+are from base-9; [runs/README.rst](runs/README.rst) lists the runs.
 
 | Target | Limit | base-9, `eco` (the signed-off variant) | base-9, `base` (before the ECO) |
 |---|---|---|---|
