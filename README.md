@@ -81,6 +81,8 @@ port's synchronizer (doc/design_review.rst, DR-14); its commit gives the reason.
 - The cell count stays well under the 48,000 of the requirements at every table count (see below), and seven
   tables are kept.
 - itp_base and itp_table share about 65 lines (duplicates tool), left as they are after the freeze.
+- The views scripts repeat small pieces of the other check scripts, such as the corner choice and the result
+  lines (duplicates tool).
 
 ## Table count
 
