@@ -686,3 +686,86 @@ proc upsize_latest_leaves {window} {
   puts [format "Clock upsize: latest flop %.1f ps before, %.1f ps after" $start $high]
   return $resized
 }
+
+# Find the earliest and latest port registers against the flop mean at SS
+# Returns both offsets, the list of port clock pins later than the window,
+# and the latest arrival and the skew of all flops.
+proc port_register_spread {flops ports window} {
+  set arrivals [clock_pin_arrivals $flops]
+  lassign [arrival_spread $arrivals slow] count low high mean
+  set early 0.0
+  set late 0.0
+  set outside {}
+  dict for {name corners} [clock_pin_arrivals $ports] {
+    set offset [expr {[dict get $corners slow] - $mean}]
+    set early [expr {min($early, $offset)}]
+    set late [expr {max($late, $offset)}]
+    if {$offset > $window} {
+      lappend outside $name
+    }
+  }
+  return [list $early $late $outside $high [expr {$high - $low}]]
+}
+
+# Speed up the clock buffers above the port registers that lag the mean
+# The port budgets of the constraints count from the mean flop arrival, and
+# sign-off's port register check allows 40 ps either side of it. In base-9
+# the six latest port flops were valid flags on the ungated register tree,
+# 37 to 41 ps after the mean at SS, on leaf copies fed by one BUFx8 below a
+# chain of delay buffers. The buffers above each port flop later than the
+# window go up one size alone, the leaf driver first. A step stays only if
+# the latest port flop comes closer to the mean, the earliest stays within
+# the early limit or where it was, and the latest flop and the skew grow past
+# neither their values before nor the limits given.
+proc pull_late_port_registers {window early_limit insertion_limit skew_limit} {
+  lassign [clock_sink_pins] flops macros
+  set ports [port_register_pins]
+  lassign [port_register_spread $flops $ports $window] early late outside high skew
+  set start $late
+  set resized 0
+  for {set round 1} {$round <= 3 && [llength $outside]} {incr round} {
+    set candidates {}
+    foreach name $outside {
+      set driver [net_driver [[sta::sta_to_db_pin [get_pins $name]] getNet]]
+      while {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set inst [$driver getInst]
+        if {$inst ni $candidates} {
+          lappend candidates $inst
+        }
+        set input [[$inst findITerm A] getNet]
+        set driver [expr {$input eq "NULL" ? "" : [net_driver $input]}]
+      }
+    }
+    set changed 0
+    foreach inst $candidates {
+      set old [$inst getMaster]
+      set master [next_buffer_size $inst]
+      if {$master eq ""} {
+        continue
+      }
+      $inst swapMaster $master
+      lassign [port_register_spread $flops $ports $window] new_early new_late new_outside new_high new_skew
+      if {$new_late < $late - 0.05 && $new_early >= min($early, -$early_limit)
+          && $new_high <= max($high, $insertion_limit) && $new_skew <= max($skew, $skew_limit)} {
+        puts [format "Clock port: %s %s -> %s, latest port flop %+.1f to %+.1f ps from the mean" \
+          [$inst getName] [$old getName] [$master getName] $late $new_late]
+        lassign [list $new_early $new_late $new_outside $new_high $new_skew] early late outside high skew
+        incr resized
+        incr changed
+        if {![llength $outside]} {
+          break
+        }
+      } else {
+        $inst swapMaster $old
+        puts [format "Clock port: %s stays %s, one size up gave port flops %+.1f to %+.1f ps, latest flop %.1f ps, skew %.1f ps" \
+          [$inst getName] [$old getName] $new_early $new_late $new_high $new_skew]
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  puts [format "Clock port: latest port flop %+.1f ps before, %+.1f ps after, %d beyond %.0f ps, %d buffers upsized" \
+    $start $late [llength $outside] $window $resized]
+  return $resized
+}

@@ -31,6 +31,16 @@ export CLOCK_INSERTION_TARGET ?= 335
 # base-7, so 356 ps leaves about 10 ps under the 350 ps limit.
 export CLOCK_ROUTE_INSERTION_TARGET ?= 356
 
+# Latest port register aimed at on the trial global route, in ps after the
+# flop mean at SS, and the earliest that an upsize for it may leave
+# Sign-off's check allows 40 ps either side. In base-9 the latest port flops
+# sat 16 ps after the mean on the trial route and 41 ps after it routed, on
+# leaf copies below one BUFx8 of the ungated tree, so the window leaves
+# 25 ps for the route, and the ECO finishes the rest on extracted
+# parasitics.
+export CLOCK_PORT_WINDOW ?= 15
+export CLOCK_PORT_EARLY_LIMIT ?= 37
+
 # Macro clock advance aimed at, in ps ahead of the flop mean at SS
 # The window is 0 to 40 ps at both corners. An advance within the guard of
 # either end counts as a miss, and the guard scales with the flop mean at FF.

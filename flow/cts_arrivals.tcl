@@ -63,8 +63,9 @@ proc port_register_pins {} {
   foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     lappend cells [get_full_name [[[$path_end vertex] pin] instance]]
   }
+  # A path lists its pins from the end, so its start comes by property.
   foreach path_end [find_timing_paths -to [get_ports pred_*] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    lappend cells [get_full_name [[lindex [[$path_end path] pins] 0] instance]]
+    lappend cells [get_full_name [[get_property $path_end startpoint] instance]]
   }
   set pins {}
   foreach name [lsort -unique $cells] {

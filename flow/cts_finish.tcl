@@ -148,6 +148,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+pull_late_port_registers $::env(CLOCK_PORT_WINDOW) $::env(CLOCK_PORT_EARLY_LIMIT) $::env(CLOCK_ROUTE_INSERTION_TARGET) 75
 report_clock_arrivals "Trial global route after upsizing"
 trim_early_leaves $::env(CLOCK_TRIM_WINDOW) 1 {}
 detailed_placement

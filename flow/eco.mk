@@ -20,6 +20,11 @@ export ECO_CLOCK_SLEW ?= 62
 export ECO_SLEW ?= 310
 export ECO_INSERTION ?= 349
 
+# Latest port register aimed at, in ps after the flop mean at SS
+# Sign-off allows 40 ps. The ECO times the routed parasitics, and the
+# window leaves 3 ps for the clock nets that its own edits reroute.
+export ECO_PORT_WINDOW ?= 37
+
 # Pin the thread count
 # Detailed routing repeats exactly only at a fixed count.
 ECO_CORES ?= 8

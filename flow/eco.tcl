@@ -255,6 +255,7 @@ set placement_before [placement_state $block]
 repair_timing -setup -setup_margin $setup_margin -sequence $::env(ECO_SETUP_MOVES) -verbose
 
 # Repair slew on the clock leaves and data nets, and pull in the latest flops
+# and the port registers that lag the flop mean
 # Clock slew is judged at the typical corner, about 4% below the slow one.
 source $flow_dir/cts_arrivals.tcl
 source $flow_dir/clock_tune.tcl
@@ -275,6 +276,7 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
 }
+pull_late_port_registers $::env(ECO_PORT_WINDOW) $::env(ECO_PORT_WINDOW) $::env(ECO_INSERTION) 75
 
 # Delay each shift check short of the margin at its own pin
 # Hold repair would buffer the reset and scan ports themselves, which delays
