@@ -151,7 +151,8 @@ Closure findings
 
 A reading of the first signed-off database (the ECO of run base-5) against the requirements gave seven more
 findings. Each was traced to its cause in the trials of runs/trials-6.rst and fixed in the flow, except where
-the last column says otherwise. The clean runs of runs/base-7.rst gave two more (DR-22 and DR-23).
+the last column says otherwise. The clean runs of runs/base-7.rst gave two more (DR-22 and DR-23), and
+base-9 one more (DR-24, runs/base-10.rst).
 
 .. list-table::
    :header-rows: 1
@@ -169,8 +170,9 @@ the last column says otherwise. The clean runs of runs/base-7.rst gave two more 
      - high
      - Signals route on M2 to M5, and the ECO sets the route stage's layer ranges before its incremental
        global route.
-     - the layer report (scripts/layer_report.tcl): 108.4 um on base-6, all in short runs beside pins (still
-       a miss, listed in signoff/pending)
+     - the layer report (scripts/layer_report.tcl): 108.4 um on base-6 and 91.6 um on base-10, all in short
+       runs beside pins, two thirds of it on nets between neighbouring cells (still a miss, listed in
+       signoff/pending; runs/base-10.rst)
    * - DR-16
      - Insertion was 349 ps at SS, 1 ps inside the limit, and only after the ECO upsized leaf buffers. The
        tree builder's delay buffers held the latest gated branches 40 to 80 ps behind.
@@ -232,3 +234,12 @@ the last column says otherwise. The clean runs of runs/base-7.rst gave two more 
        latest flop out, and a second ECO round times the first one's routed changes on extracted
        parasitics.
      - the clock check: 347.8 ps at SS on base-9, with no clock buffer changed by its ECO
+   * - DR-24
+     - One port register, ``predict.pred_valid``, routed 40.8 ps after the flop mean at SS in base-9 (40 ps
+       allowed). The tree stage's port register figure took each path's first listed pin as its start, but a
+       path lists its pins from the end, so the 192 flops that drive ``pred_*`` were never measured.
+     - medium
+     - The figure takes each path's startpoint (603 flops, as the project's check counts). The buffers above
+       port flops later than a window after the mean go up one size alone: 15 ps on the trial global route
+       at the tree stage, 37 ps in each ECO round on extracted parasitics.
+     - the clock check: latest port flop +27 ps at SS and +24.1 ps at FF on base-10 (runs/base-10.rst)

@@ -634,6 +634,16 @@ because a larger buffer loads the net above it. Each of those drivers and each b
 is then tried alone. In run base-9 this took the trial route from 364.6 to 358.6 ps and its skew from 79 to
 73 ps, and the tree routed at 348 ps.
 
+The port registers are the 411 flops that capture the core's inputs and the 192 that drive ``pred_*``. After
+the upsizing on the trial route, each buffer above a port flop more than 15 ps after the mean goes up one size
+alone, the leaf driver first, and the step stays only if the latest port flop comes in, no port flop goes more
+than 37 ps early, and neither the latest flop nor the skew passes 356 ps and 75 ps or its value before. Each
+ECO round repeats the step on the extracted parasitics with a window of 37 ps. The latest port flops are valid
+flags of the ungated register tree, on leaf copies below one BUFx8 that feeds 13 buffers, and in base-9 and
+base-10 they routed 25 to 34 ps later against the mean than the trial route had them. In base-10 the tree
+stage upsized one buffer of the history clock (+15.9 to +8.3 ps on the trial route), and the first ECO round
+upsized that BUFx8, which took the latest port flop from +42.6 to +30.2 ps at SS; it routed at +27 ps.
+
 Each macro gets a BUFx12f in front of its pin edge, because its two clock pins load 50 fF. The buffer is fed
 from the tap of the ungated tree that lands the macro closest to 25 ps ahead of the mean flop arrival at SS,
 and to the same share of the mean at FF (about 15 ps). An advance within 8 ps of either end of the 0 to 40 ps
@@ -667,7 +677,7 @@ one's routed changes on extracted parasitics, with 3 ps of hold in hand and the 
 because in base-7 the routed nets of resized cells came out 0.7 to 2.7 ps from the ECO's estimate.
 
 On the placement of the trials, this strategy needs 1,690 hold buffers (172.5 um2) where BUFx2 at a 20 ps
-margin needed 6,580 (479.7 um2). Most of them sit on scan links (926) and core port paths (571). The closing run base-9 has 1,498 (150.1 um2): 693 on scan links, 546 on
+margin needed 6,580 (479.7 um2). Most of them sit on scan links (926) and core port paths (571). The closing runs base-9 and base-10 have 1,498 (150.1 um2): 693 on scan links, 546 on
 core port paths, 256 elsewhere and 3 at macro inputs. The macro
 inputs need almost none, because the macro clock advance covers most of their 50 ps hold time.
 

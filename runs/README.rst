@@ -321,3 +321,27 @@ run that changed the design or the flow.
      - 4,363.5
      - 166.10 x 110.70
      - `release-1.0 <release-1.0.rst>`_
+   * - eco_pt, cts_pt
+     - commit fca0a98 on base-9's eco variant and placement
+     - ECO round; clock tree stage
+     - +12.8 (eco_pt)
+     - 0
+     - +4.3 (eco_pt, FF)
+     - 
+     - 0 router markers
+     - 
+     - 
+     - 166.10 x 110.70
+     - `base-10 <base-10.rst>`_
+   * - base-10
+     - commit fca0a98, clean make signoff
+     - routed, two ECO rounds, views, signed off once its views were committed (commit 98ca709)
+     - -9.4 (base), +11.3 (eco)
+     - -0.017 (base), 0 (eco)
+     - -0.5 (base), +3.4 (eco, FF)
+     - 0
+     - 0 router markers
+     - 36,601
+     - 4,363.7
+     - 166.10 x 110.70
+     - `base-10 <base-10.rst>`_

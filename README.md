@@ -8,50 +8,48 @@ tagged tables, a tagless base table, a 32-entry region table and a 32-slot check
 
 <img src="doc/images/routed_small.png" alt="Routed tarvos_itp" width="360">
 
-The picture shows the GDS of run base-9 (`make signoff` from a clean checkout of commit 6fccb0b, variant
+The picture shows the GDS of run base-10 (`make signoff` from a clean checkout of commit fca0a98, variant
 `eco`), drawn by scripts/layout_picture.py: the five checkpoint macros on the west edge, the 16 table macros in two
 rows of four tables facing their channels, and the centre band between the rows. The placed view is in
 doc/images/placed.png.
 
 ## Status
 
-`make signoff` ran end to end from a clean checkout of commit 6fccb0b (run base-9,
-[runs/base-7.rst](runs/base-7.rst)) with no stage run by hand. Its own sign-off run passed every check but
-one item, the pending row of FF hold that the run no longer needed. With that row removed and the run's views
-committed, `signoff run --record` on the same build gives **SIGNOFF PASS**. Two of the project's own
-checks still miss and stand in signoff/pending: one port register, `predict.pred_valid`, lies 0.8 ps
-beyond the 40 ps window at SS, and 97.7 um of clock wire above the last buffer level lies off M6 and M7 in
-runs of up to 2.4 um beside pins. `signoff run --release` on the same build also gives SIGNOFF PASS, because
-the sign-off command does not judge those two checks, but the block does not yet meet every target of the
-requirements. Release 1.0 is commit d3d6d18 with the release record of
-[runs/release-1.0.rst](runs/release-1.0.rst), and it goes out with those two targets open. The figures below
-are from base-9; [runs/README.rst](runs/README.rst) lists the runs.
+`make signoff` ran end to end from a clean checkout of commit fca0a98 (run base-10,
+[runs/base-10.rst](runs/base-10.rst)) with no stage run by hand. Its own sign-off run failed one check,
+`rebuilt`, because the committed timing models were base-9's. With base-10's models committed (commit 98ca709),
+`signoff run --record` on the same build gives **SIGNOFF PASS** (29 checks). Every project
+check passes but one, which stands in signoff/pending: 91.6 um of clock wire above the last buffer level lies
+off M6 and M7, two thirds of it on nets between cells that stand side by side, in runs of a few microns on M2
+to M5. The block therefore does not yet meet every target of the requirements. Release 1.0 (commit d3d6d18,
+[runs/release-1.0.rst](runs/release-1.0.rst)) was base-9, which also missed the port register window by
+0.8 ps. The figures below are from base-10; [runs/README.rst](runs/README.rst) lists the runs.
 
-| Target | Limit | base-9, `eco` (the signed-off variant) | base-9, `base` (before the ECO) |
+| Target | Limit | base-10, `eco` (the signed-off variant) | base-10, `base` (before the ECO) |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (after the stale hold row was removed) | not run |
-| Routed setup WNS, `func` at SS | >= 0 | +12.8 ps | -3.2 ps |
-| Routed hold WNS, `func` and `shift` at FF | >= 0 | +4.3 ps | -0.6 ps |
-| Insertion delay at SS / FF | 350 ps | 347.8 / 222.3 ps | 348 / 223 ps |
-| Flop clock skew at SS / FF | 80 ps | 76.3 / 52.8 ps | 77 / 53 ps |
-| Port registers from the mean at SS / FF | 40 ps | +40.8 (one flop, open) / +29.1 ps worst | -32 to +37 / -20 to +28 ps |
-| Macro clock advance at SS / FF | 0 to 40 ps early | 8.7 to 36.7 / 4.6 to 19.5 ps | 9 to 37 / 5 to 20 ps |
-| Clock pin slew at TT | 60 ps | 39.8 ps, no leaf split after routing | |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (with its own models committed) | not run |
+| Routed setup WNS, `func` at SS | >= 0 | +11.3 ps | -9.4 ps |
+| Routed hold WNS, `func` and `shift` at FF | >= 0 | +3.4 ps | -0.5 ps |
+| Insertion delay at SS / FF | 350 ps | 347.8 / 215.8 ps | 350 / 225 ps |
+| Flop clock skew at SS / FF | 80 ps | 76.0 / 46.4 ps | 79 / 56 ps |
+| Port registers from the mean at SS / FF | 40 ps | -31.9 to +27 / at most +24.1 ps | -32 to +42 / -20 to +30 ps |
+| Macro clock advance at SS / FF | 0 to 40 ps early | 8.8 to 36.4 / 4.8 to 19.4 ps | 9 to 37 / 5 to 20 ps |
+| Clock pin slew at TT | 60 ps | 41.2 ps, no leaf split after routing | |
 | Data slew at SS | 0.32 ns | passes | |
 | Utilization, routed | 52% +- 1 | 51.81% | |
 | Aspect ratio, SLVT share | 1.5:1, 25% | 166.10 x 110.70 um core (1.5005), 8.6% | |
-| Clock wire above the last buffer off M6/M7 | 0 | 97.7 um (open) | |
+| Clock wire above the last buffer off M6/M7 | 0 | 91.6 um (open) | |
 | Wire on reserved M6/M7 tracks, padding, pin edges, scan shift of 8 chains | pass | pass | |
 | Die | at most 19,850 um2 | 18,990 um2 (168.26 x 112.86 um) | same |
 | Hold buffers | | 1,498 (150.1 um2) and 4 ECO delay cells | 1,498 (150.1 um2), 6,790 in base-5 |
 | Bench runs against the model, RTL and both netlists | all pass | 12 of 12, gatesim 24 of 24 | |
 | Mutants caught, all / control | 85% / 70% | 30 of 30 (one more shown equivalent) / 19 of 20 | |
-| Other sign-off checks | pass | all pass: coverage, equiv, crossings, electrical, clocks (pin slew 39.8 ps at TT), power (147.9 mW), IR (1.10%), DRC, LVS, routing, rebuilt views and the rest | |
+| Other sign-off checks | pass | all pass: coverage, equiv, crossings, electrical, clocks (pin slew 41.2 ps at TT), power (147.9 mW), IR (1.10%), DRC, LVS, routing, rebuilt views and the rest | |
 | Time, 8 threads | | 45 min synthesis to route, two ECO rounds 25 min, views 6 min, sign-off 16 min | |
 
-The `eco` column comes from `signoff run --record` (runs/signoff.csv) and the project's checks of run base-9,
-the `base` column from the flow's final report on the extracted parasitics. runs/base-7.rst holds the report
-lines of base-7, base-8 and base-9.
+The `eco` column comes from `signoff run --record` (runs/signoff.csv) and the project's checks of run base-10,
+the `base` column from the flow's final report on the extracted parasitics. runs/base-10.rst holds the report
+lines and the worst paths are in runs/base-10-paths.txt.
 
 ### RTL freeze
 
@@ -61,15 +59,14 @@ port's synchronizer (doc/design_review.rst, DR-14); its commit gives the reason.
 
 ### Open
 
-- Port registers at SS: `predict.pred_valid` lies +40.8 ps from the flop mean (limit 40 ps), the only one of
-  603 port flops beyond it; FF passes at +29.1 ps. The tree stage's port register figure counts the 411 flops
-  that capture the core's inputs and leaves out the 192 that drive `pred_*`, so the flow never aimed at it.
-  Counting those flops in the tree stage's measure is the next fix.
-- Clock wire above the last buffer level off M6/M7: 97.7 um in base-9 (328 um in base-5), in runs of up to
-  2.4 um on M2 to M5 beside pins: short two-pin nets between a clock gate and the buffer next to it, and jogs
-  at the via stacks of longer nets. The global route gives these nets M6/M7 guides, and the detailed router
-  leaves them for a few microns; no router setting holds one net to its guide layers.
-- Both misses are listed in signoff/pending. Sign-off's own checks all pass on base-9's build.
+- Clock wire above the last buffer level off M6/M7: 91.6 um in base-10 (97.7 um in base-9, 328 um in base-5),
+  on 65 of 510 nets, at most 4.8 um on one net. 60.8 um lie on 35 nets whose pins are within 6 um of each
+  other: from the first buffer below a clock gate to the two buffers beside it, from a clock gate to that
+  buffer, and from `clk` to the root buffer. The global route gives these nets M6/M7 guides with via stacks
+  at the pins, and the detailed router runs straight between the pins on M2 to M5; a route held to M6 and M7
+  cannot reach the M1 pins (DRT-0255). Listed in signoff/pending. Removing it would need a tree without
+  neighbouring buffers on its gated nets.
+- Sign-off's own checks all pass on base-10's build.
 - The own trunk and H-tree were built once for comparison and are not used (runs/trials-6.rst).
 - The scan chains are stitched by placement; restitching them by clock branch would remove most of the 693
   scan hold buffers.
@@ -83,6 +80,8 @@ port's synchronizer (doc/design_review.rst, DR-14); its commit gives the reason.
 - itp_base and itp_table share about 65 lines (duplicates tool), left as they are after the freeze.
 - The views scripts repeat small pieces of the other check scripts, such as the corner choice and the result
   lines (duplicates tool).
+- flow/clock_tune.tcl walks the buffers above a clock pin in two places, the latest-flop upsizing and the
+  port register step (duplicates tool); it was left so, because the clean runs ran that code as it is.
 
 ## Table count
 
@@ -110,6 +109,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog 13 and P
 | `make signoff` | the flow to GDS, two timing ECO rounds (`eco_1`, then the `eco` variant), `make views`, the whole `signoff run --record`, and the project's checks (`make project-checks`) |
 | `make -f flow/flow.mk eco ECO_FROM=base FLOW_VARIANT=eco_1` | one timing and slew ECO round on a routed variant into a new one (runs/base-6.rst, runs/base-7.rst) |
 | `make -f flow/flow.mk htree-trial` | the own trunk and H-tree on the base placement, for comparison with the flow's tree (runs/trials-6.rst) |
+| `python3 scripts/worst_paths.py RUN build/signoff/final func/SS/setup.rpt func/FF/hold.rpt shift/FF/hold.rpt` | the path with the least slack from each of sign-off's timing reports, as in runs/base-10-paths.txt |
 | `make views` | the hand-off views of the routed block in `build/views/` and their checks (doc/integration.rst); the LEF and the slow and fast models are committed in `views/` |
 
 `.ci/run` runs `make test` and `make ci-flow`.
