@@ -345,3 +345,15 @@ run that changed the design or the flow.
      - 4,363.7
      - 166.10 x 110.70
      - `base-10 <base-10.rst>`_
+   * - base-11
+     - commit 98ca709, clean make signoff
+     - routed, two ECO rounds, views; sign-off fails only rebuilt against base-10's views
+     - -8.3 (base), +13.7 (eco)
+     - -0.008 (base), 0 (eco)
+     - -0.5 (base), +3.9 (eco, FF)
+     - 0
+     - 0 router markers
+     - 36,601
+     - 4,363.5
+     - 166.10 x 110.70
+     - `base-10 <base-10.rst>`_

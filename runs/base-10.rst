@@ -160,30 +160,75 @@ cells' clock pins are on M1:
 The target stays in signoff/pending with base-10's figure. Removing the wire would need a tree without
 neighbouring buffers on its gated nets, or a router that keeps one net to its guides.
 
+base-11: commit 98ca709, a second clean run
+-------------------------------------------
+
+``make signoff`` in another fresh clone at eight threads, with base-10's models committed, to see whether a
+clean run gives SIGNOFF PASS by itself. Synthesis, placement, the clock tree stage and the global route came
+out as in base-10 (the same report lines and the same DEF after global routing), but the detailed route did
+not: its first iteration left 12,509 violations against base-10's 12,474. Each routed again from its own
+global route database at eight threads repeated its own count (12,474 from base-10's, 12,509 from base-11's),
+so the router repeats itself and the two databases differ. They differ only in the order of the guides of
+four nets (``clknet_2_1__leaf_regs.counter[0].count_clk``, ``clknet_2_1__leaf_regs.counter[2].count_clk``,
+``clknet_2_2__leaf_regs.rdata_clk``, ``net6877``): the same boxes, listed in another order. The databases
+also hold the absolute paths of the RTL files, which differ between the clones.
+
+The run then closed on its own figures:
+
+::
+
+    Final slow: setup WNS 13.7 ps, TNS 0.0 ps, hold WNS 22.4 ps, TNS 0.0 ps
+    Final fast: setup WNS 295.0 ps, TNS 0.0 ps, hold WNS 3.9 ps, TNS 0.0 ps
+    check_clocks slow: PASS insertion_delay: 347.6 ps; skew 76.0 ps; macro_advance 8.8 to 36.2 ps
+    check_clocks slow: PASS port_registers: 603 port flops, worst -32.3 ps from the mean at u0_target\[28\]$_DFF_P_, 0 beyond 40 ps
+    check_clocks fast: PASS insertion_delay: 219.1 ps; skew 49.6 ps; macro_advance 4.8 to 19.2 ps
+    check_clocks fast: PASS port_registers: 603 port flops, worst +24.8 ps from the mean at redirect_valid_q$_SDFF_PP0_
+    layer_report: FAIL clock_trunk_layers: 97.0 um of clock wire above the last buffer level off M6 and M7
+    SIGNOFF FAIL tarvos_itp (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+Sign-off failed only ``rebuilt``: base-11's models differ from base-10's committed ones beyond its tolerance
+(1% or 0.5 ps) in 742 entries at SS and 425 at FF (for example ``clk`` cell_rise at FF, 198.5 against 201.7 ps). Every other
+check passed: setup +13.7 ps at SS, hold +3.9 ps at FF, clock pin slew 40.2 ps at TT, IR drop 1.10% on VDD
+and 1.00% on VSS, power 147.9 mW, 51.81% utilization. Utilization, aspect ratio, SLVT share (8.6%), padding,
+pin edges and the shift of all eight chains passed among the project's checks.
+
+So two clean runs of the same flow close every target but the clock wire off M6 and M7, and a clean run
+gives SIGNOFF PASS by itself only when its detailed route repeats the run whose models are committed. Making
+the global route's guides come out in one order (sorting each net's guides before detailed routing) is the
+next step; it is not done.
+
 .. list-table::
    :header-rows: 1
 
    * -
      - base-9 eco
      - base-10 eco
+     - base-11 eco
    * - sign-off
      - PASS (after its views were committed)
      - PASS (after its views were committed)
+     - FAIL (rebuilt only, against base-10's views)
    * - setup SS / hold FF
      - +12.8 / +4.3 ps
      - +11.3 / +3.4 ps
+     - +13.7 / +3.9 ps
    * - insertion SS / FF
      - 347.8 / 222.3 ps
      - 347.8 / 215.8 ps
+     - 347.6 / 219.1 ps
    * - skew SS / FF
      - 76.3 / 52.8 ps
      - 76.0 / 46.4 ps
+     - 76.0 / 49.6 ps
    * - port registers SS / FF
      - +40.8 / +29.1 ps
      - -31.9 (latest +27) / +24.1 ps
+     - -32.3 (latest +27) / +24.8 ps
    * - macro advance SS / FF
      - 8.7 to 36.7 / 4.6 to 19.5 ps
      - 8.8 to 36.4 / 4.8 to 19.4 ps
+     - 8.8 to 36.2 / 4.8 to 19.2 ps
    * - clock wire off M6/M7
      - 97.7 um
      - 91.6 um
+     - 97.0 um
