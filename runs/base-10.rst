@@ -168,10 +168,14 @@ clean run gives SIGNOFF PASS by itself. Synthesis, placement, the clock tree sta
 out as in base-10 (the same report lines and the same DEF after global routing), but the detailed route did
 not: its first iteration left 12,509 violations against base-10's 12,474. Each routed again from its own
 global route database at eight threads repeated its own count (12,474 from base-10's, 12,509 from base-11's),
-so the router repeats itself and the two databases differ. They differ only in the order of the guides of
-four nets (``clknet_2_1__leaf_regs.counter[0].count_clk``, ``clknet_2_1__leaf_regs.counter[2].count_clk``,
-``clknet_2_2__leaf_regs.rdata_clk``, ``net6877``): the same boxes, listed in another order. The databases
-also hold the absolute paths of the RTL files, which differ between the clones.
+so the router repeats itself and the two databases differ. Written out as DEF they are equal, and their
+guides hold the same boxes, but four nets (``clknet_2_1__leaf_regs.counter[0].count_clk``,
+``clknet_2_1__leaf_regs.counter[2].count_clk``, ``clknet_2_2__leaf_regs.rdata_clk``, ``net6877``) list them
+in another order. The databases also hold the absolute paths of the RTL files, which differ between the
+clones, and with those made equal 3,494 bytes still differ. A study that took each net's guides off and
+created them again in sorted order did not give the two databases one order (the database keeps its own
+order of new guides), and each still routed to its own count, so what makes the routes differ is not
+settled.
 
 The run then closed on its own figures:
 
@@ -193,9 +197,9 @@ and 1.00% on VSS, power 147.9 mW, 51.81% utilization. Utilization, aspect ratio,
 pin edges and the shift of all eight chains passed among the project's checks.
 
 So two clean runs of the same flow close every target but the clock wire off M6 and M7, and a clean run
-gives SIGNOFF PASS by itself only when its detailed route repeats the run whose models are committed. Making
-the global route's guides come out in one order (sorting each net's guides before detailed routing) is the
-next step; it is not done.
+gives SIGNOFF PASS by itself only when its detailed route repeats the run whose models are committed. Finding
+what differs between the two global route databases, so that a clean run repeats the route in any clone,
+is the next step; it is not done.
 
 .. list-table::
    :header-rows: 1

@@ -21,8 +21,8 @@ doc/images/placed.png.
 `signoff run --record` on the same build gives **SIGNOFF PASS** (29 checks). A second clean run of commit
 98ca709 (base-11) closed on the same terms (setup +13.7 ps, hold +3.9 ps, latest port flop +27 ps) but failed
 `rebuilt` against base-10's models, because its detailed route did not repeat base-10's (the global route
-listed four nets' guides in another order), so a clean `make signoff` gives SIGNOFF PASS by itself only when
-its route repeats the run whose views are committed. In both runs every project check passes but one, which
+databases differ, though their DEFs are equal), so a clean `make signoff` gives SIGNOFF PASS by itself only
+when its route repeats the run whose views are committed. In both runs every project check passes but one, which
 stands in signoff/pending: 91.6 um (97.0 um in base-11) of clock wire above the last buffer level lies off M6
 and M7, two thirds of it on nets between cells that stand side by side, in runs of a few microns on M2 to M5. The block therefore does not yet meet every target of the requirements. Release 1.0 (commit d3d6d18,
 [runs/release-1.0.rst](runs/release-1.0.rst)) was base-9, which also missed the port register window by
@@ -69,11 +69,12 @@ port's synchronizer (doc/design_review.rst, DR-14); its commit gives the reason.
   at the pins, and the detailed router runs straight between the pins on M2 to M5; a route held to M6 and M7
   cannot reach the M1 pins (DRT-0255). Listed in signoff/pending. Removing it would need a tree without
   neighbouring buffers on its gated nets.
-- Sign-off's own checks all pass on base-10's build. On base-11's build all pass but `rebuilt`: the global
-  route wrote the guides of four nets in another order than in base-10 (the same boxes), the detailed route
-  then differed, and the models moved by more than sign-off's tolerance. Sorting each net's guides before
-  detailed routing would give the router one input; it is not done, and until then the committed views
-  match only the run that made them.
+- Sign-off's own checks all pass on base-10's build. On base-11's build all pass but `rebuilt`: its global
+  route database differs from base-10's (equal DEFs; four nets list their guides in another order, and
+  3,494 more bytes differ once the clones' paths are made equal), its detailed route differs, and the models
+  moved by more than sign-off's tolerance. Each database repeats its own route at eight threads. Re-creating
+  the guides in sorted order did not give one order. Until the cause is found, the committed views match
+  only the run that made them.
 - The own trunk and H-tree were built once for comparison and are not used (runs/trials-6.rst).
 - The scan chains are stitched by placement; restitching them by clock branch would remove most of the 693
   scan hold buffers.
