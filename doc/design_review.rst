@@ -152,7 +152,7 @@ Closure findings
 A reading of the first signed-off database (the ECO of run base-5) against the requirements gave seven more
 findings. Each was traced to its cause in the trials of runs/trials-6.rst and fixed in the flow, except where
 the last column says otherwise. The clean runs of runs/base-7.rst gave two more (DR-22 and DR-23), and
-base-9 one more (DR-24, runs/base-10.rst).
+base-9 to base-11 two more (DR-24 and DR-25, runs/base-10.rst).
 
 .. list-table::
    :header-rows: 1
@@ -243,3 +243,10 @@ base-9 one more (DR-24, runs/base-10.rst).
        port flops later than a window after the mean go up one size alone: 15 ps on the trial global route
        at the tree stage, 37 ps in each ECO round on extracted parasitics.
      - the clock check: latest port flop +27 ps at SS and +24.1 ps at FF on base-10 (runs/base-10.rst)
+   * - DR-25
+     - Two clean runs of one commit (base-10, base-11) routed differently, so the models committed from one
+       failed sign-off's ``rebuilt`` check on the other. Their databases first differ after the scan stitch,
+       which removed its tie nets in the order of their database handles, whose text holds addresses.
+     - medium
+     - The scan stitch removes the tie nets by name.
+     - not yet covered: no clean run of the change has been made (runs/base-10.rst)

@@ -182,7 +182,15 @@ dict for {chain list} $members {
 }
 
 # Remove the tie cells that held scan_out low
-foreach net [lsort -unique $ties] {
+# The nets go by name. Sorted as database handles, whose text holds their
+# addresses, they went in an order that changed from run to run, and with it
+# the order in which the database reuses the freed entries (runs/base-10.rst).
+set tie_names {}
+foreach net $ties {
+  lappend tie_names [$net getName]
+}
+foreach name [lsort -unique $tie_names] {
+  set net [$block findNet $name]
   if {[llength [$net getBTerms]] > 0} {
     continue
   }

@@ -197,9 +197,24 @@ and 1.00% on VSS, power 147.9 mW, 51.81% utilization. Utilization, aspect ratio,
 pin edges and the shift of all eight chains passed among the project's checks.
 
 So two clean runs of the same flow close every target but the clock wire off M6 and M7, and a clean run
-gives SIGNOFF PASS by itself only when its detailed route repeats the run whose models are committed. Finding
-what differs between the two global route databases, so that a clean run repeats the route in any clone,
-is the next step; it is not done.
+gives SIGNOFF PASS by itself only when its detailed route repeats the run whose models are committed.
+
+Where the runs part
+-------------------
+
+With the clones' paths made equal in the files, the databases of the two runs are equal up to floorplan and
+first differ after global placement without pins (``3_1_place_gp_skip_io.odb``), in 44 bytes, with equal DEF
+files. That step was run again four times from base-10's floorplan database: twice at eight threads and
+twice at four, and all four gave the same database as base-11, 44 bytes from base-10's. The step ends in the
+scan stitch (flow/scan_stitch.tcl), which removes the eight tie cells that held ``scan_out`` low and their
+nets, taking the nets in the order of ``lsort -unique`` over their database handles. A handle's text holds
+the object's address, so that order can change from run to run, and the database reuses freed entries in
+the order they were freed. Removing the same nets by name in increasing and in decreasing order gave
+databases 56 and 92 bytes from base-10's and 92 bytes each from base-11's. The order of removal alone thus
+changes the database in the way seen; nothing else in the step is known to vary.
+
+The commit that adds this section removes the tie nets by name. No clean run has been made with it, so it is not yet
+shown that a clean run then repeats the route in any clone; base-10 and base-11 ran without it.
 
 .. list-table::
    :header-rows: 1

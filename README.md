@@ -16,17 +16,19 @@ doc/images/placed.png.
 ## Status
 
 `make signoff` ran end to end from a clean checkout of commit fca0a98 (run base-10,
-[runs/base-10.rst](runs/base-10.rst)) with no stage run by hand. Its own sign-off run failed one check,
-`rebuilt`, because the committed timing models were base-9's. With base-10's models committed (commit 98ca709),
-`signoff run --record` on the same build gives **SIGNOFF PASS** (29 checks). A second clean run of commit
-98ca709 (base-11) closed on the same terms (setup +13.7 ps, hold +3.9 ps, latest port flop +27 ps) but failed
-`rebuilt` against base-10's models, because its detailed route did not repeat base-10's (the global route
-databases differ, though their DEFs are equal), so a clean `make signoff` gives SIGNOFF PASS by itself only
-when its route repeats the run whose views are committed. In both runs every project check passes but one, which
-stands in signoff/pending: 91.6 um (97.0 um in base-11) of clock wire above the last buffer level lies off M6
-and M7, two thirds of it on nets between cells that stand side by side, in runs of a few microns on M2 to M5. The block therefore does not yet meet every target of the requirements. Release 1.0 (commit d3d6d18,
-[runs/release-1.0.rst](runs/release-1.0.rst)) was base-9, which also missed the port register window by
-0.8 ps. The figures below are from base-10; [runs/README.rst](runs/README.rst) lists the runs.
+[runs/base-10.rst](runs/base-10.rst)) with no stage run by hand. Its own sign-off run failed one check, `rebuilt`,
+because the committed timing models were base-9's. With base-10's models committed (commit 98ca709), `signoff run
+--record` on the same build gives **SIGNOFF PASS** (29 checks). A second clean run of commit 98ca709 (base-11)
+closed on the same terms (setup +13.7 ps, hold +3.9 ps, latest port flop +27 ps) but failed `rebuilt` against
+base-10's models, because its detailed route did not repeat base-10's, so a clean `make signoff` gave SIGNOFF PASS
+by itself only when its route repeated the run whose views are committed. The two runs first part at the end of
+global placement, where the scan stitch removed its tie nets in the order of their database handles, whose text
+holds addresses; the latest commit removes them by name, and no clean run has been made of it yet. In both runs
+every project check passes but one, which stands in signoff/pending: 91.6 um (97.0 um in base-11) of clock wire
+above the last buffer level lies off M6 and M7, two thirds of it on nets between cells that stand side by side, in
+runs of a few microns on M2 to M5. The block therefore does not yet meet every target of the requirements. Release
+1.0 (commit d3d6d18, [runs/release-1.0.rst](runs/release-1.0.rst)) was base-9, which also missed the port register
+window by 0.8 ps. The figures below are from base-10; [runs/README.rst](runs/README.rst) lists the runs.
 
 | Target | Limit | base-10, `eco` (the signed-off variant) | base-10, `base` (before the ECO) |
 |---|---|---|---|
@@ -69,12 +71,13 @@ port's synchronizer (doc/design_review.rst, DR-14); its commit gives the reason.
   at the pins, and the detailed router runs straight between the pins on M2 to M5; a route held to M6 and M7
   cannot reach the M1 pins (DRT-0255). Listed in signoff/pending. Removing it would need a tree without
   neighbouring buffers on its gated nets.
-- Sign-off's own checks all pass on base-10's build. On base-11's build all pass but `rebuilt`: its global
-  route database differs from base-10's (equal DEFs; four nets list their guides in another order, and
-  3,494 more bytes differ once the clones' paths are made equal), its detailed route differs, and the models
-  moved by more than sign-off's tolerance. Each database repeats its own route at eight threads. Re-creating
-  the guides in sorted order did not give one order. Until the cause is found, the committed views match
-  only the run that made them.
+- Sign-off's own checks all pass on base-10's build. On base-11's build all pass but `rebuilt`: its
+  databases differ from base-10's from global placement on (equal DEFs), its detailed route differs, and the
+  models moved by more than sign-off's tolerance. The scan stitch removed its eight tie nets in the order of
+  their handles' text, which holds addresses; four repeats of that step matched base-11 and not base-10, and
+  removing the nets in another order changed the database in the same way (runs/base-10.rst). The nets now
+  go by name. No clean run of that commit has been made, so it is not shown that two clean runs now repeat
+  each other, and until then the committed views match only the run that made them.
 - The own trunk and H-tree were built once for comparison and are not used (runs/trials-6.rst).
 - The scan chains are stitched by placement; restitching them by clock branch would remove most of the 693
   scan hold buffers.
