@@ -1,5 +1,17 @@
 # Clock tuning procedures
 
+source [file join [file dirname [file normalize [info script]]] clock_gates.tcl]
+
+# Bring estimated parasitics up to date after a cell swap
+# A swapped cell drops the estimated parasitics of its nets, which then time
+# as bare pins: in trial gc_c, trial upsizes on the trial global route took
+# the latest flop from 331 to 235 ps though each was undone. The clock tree
+# stage sets the estimate to run here; parasitics read from SPEF, as in the
+# ECO, stay through a swap.
+if {![info exists ::clock_refresh]} {
+  set ::clock_refresh {}
+}
+
 # Add a clock buffer in front of some loads of a net
 # By default it takes every input on the net. Buffers are made in
 # the database, because insert_buffer fails once parasitics are estimated
@@ -150,8 +162,9 @@ proc macro_advance_error {advances targets guards} {
   set error 0.0
   foreach advance $advances target $targets guard $guards {
     set error [expr {$error + abs($advance - $target)}]
-    if {$advance < $guard || $advance > 40 - $guard} {
-      set error [expr {$error + 1000}]
+    set excess [expr {max($guard - $advance, $advance - (40 - $guard))}]
+    if {$excess > 0} {
+      set error [expr {$error + 1000 + 10 * $excess}]
     }
   }
   return $error
@@ -234,11 +247,29 @@ proc feed_macro_buffers {target guard {keep_fitting 0} {refresh {}}} {
     foreach tap $taps {
       lassign $tap net x y time
       if {$time > $mean - 100 && $time < $mean - 15} {
-        lappend ranked [list [expr {abs($x - $mx) + abs($y - $my)}] $net]
+        lappend ranked [list [expr {abs($x - $mx) + abs($y - $my)}] $net $time]
+      }
+    }
+    set candidates [lrange [lsort -real -index 0 $ranked] 0 7]
+
+    # With fresh parasitics for each trial, try only the three taps whose
+    # arrival, plus the buffer's delay on its present tap, lands the macro
+    # nearest the target at SS. Each trial costs a full estimate.
+    if {$refresh ne "" && $best ne "NULL"} {
+      set input_pin [get_pins [$buffer getName]/A]
+      set input_time [dict get [clock_pin_arrivals $input_pin] [get_full_name $input_pin] slow]
+      set delay [expr {$mean - [lindex $best_advances 0] - $input_time}]
+      set predicted {}
+      foreach candidate $candidates {
+        lappend predicted [list [expr {abs($mean - [lindex $candidate 2] - $delay - $target)}] {*}$candidate]
+      }
+      set candidates {}
+      foreach candidate [lrange [lsort -real -index 0 $predicted] 0 2] {
+        lappend candidates [lrange $candidate 1 end]
       }
     }
     set start $best
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
+    foreach candidate $candidates {
       set net [lindex $candidate 1]
       if {[$input getNet] ne "NULL"} {
         $input disconnect
@@ -421,18 +452,27 @@ proc pull_late_branches {target refresh} {
 }
 
 # Delay the macros that still land too early
-# A macro whose nearest taps all land it past the guard at the early end gets
-# a delay buffer in front of its macro buffer, one at a time, as long as that
-# keeps it inside the guard.
+# A macro that lands within the guard of the early end, or beyond it, on its
+# best tap gets a delay buffer in front of its macro buffer. Each cell of the
+# list is tried, timed on fresh parasitics, and the one whose advances at both
+# corners come nearest the targets, counting the guards as the feed does,
+# stays, if it does better than no buffer. In trial gc_c a BUFx4 moved five
+# macros from about 35 / 18 ps early to 6 to 11 / 0 to 3 ps, past the guard
+# at the other end, so smaller steps are offered too.
 proc delay_early_macros {target guard refresh} {
   set block [ord::get_db_block]
   set means [flop_means]
   set scale [expr {[lindex $means 1] / [lindex $means 0]}]
-  set delayed 0
+  set targets [list $target [expr {$target * $scale}]]
+  set guards [list $guard [expr {$guard * $scale}]]
+  set buffers {}
   foreach inst [$block getInsts] {
-    if {![string match clock_macro_* [$inst getName]]} {
-      continue
+    if {[regexp {^clock_macro_[0-9]+$} [$inst getName]]} {
+      lappend buffers $inst
     }
+  }
+  set delayed 0
+  foreach inst $buffers {
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} {
         set macro [$iterm getInst]
@@ -440,30 +480,42 @@ proc delay_early_macros {target guard refresh} {
     }
     set pin [get_pins [$macro getName]/rclk]
     lassign [macro_advances $pin $means] slow_advance fast_advance
-    if {$slow_advance <= 40 - $guard && $fast_advance <= 40 - $guard * $scale} {
+    if {$slow_advance <= 40 - [lindex $guards 0] && $fast_advance <= 40 - [lindex $guards 1]} {
       continue
     }
+    set best_error [macro_advance_error [list $slow_advance $fast_advance] $targets $guards]
+    set best_cell ""
+    set best_advances [list $slow_advance $fast_advance]
     lassign [[$inst findITerm A] getAvgXY] ok x y
     set name [$inst getName]_delay
-    set buffer [add_clock_buffer [[$inst findITerm A] getNet] $::env(CLOCK_TRIM_CELL) \
-      [expr {[ord::dbu_to_microns $x] - 1.0}] [ord::dbu_to_microns $y] $name [list [$inst findITerm A]]]
-    eval $refresh
-    lassign [macro_advances $pin $means] new_slow new_fast
-    if {$new_slow < $guard || $new_fast < $guard * $scale} {
+    foreach cell $::env(CLOCK_MACRO_DELAY_CELLS) {
+      set buffer [add_clock_buffer [[$inst findITerm A] getNet] $cell \
+        [expr {[ord::dbu_to_microns $x] - 1.0}] [ord::dbu_to_microns $y] $name [list [$inst findITerm A]]]
+      eval $refresh
+      set advances [macro_advances $pin $means]
+      set error [macro_advance_error $advances $targets $guards]
+      if {$error < $best_error} {
+        lassign [list $error $cell $advances] best_error best_cell best_advances
+      }
       set input [[$buffer findITerm A] getNet]
       set output [[$buffer findITerm Y] getNet]
       [$inst findITerm A] disconnect
       [$inst findITerm A] connect $input
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $output
+    }
+    if {$best_cell eq ""} {
       eval $refresh
-      puts [format "Clock tree: %s stays %.0f / %.0f ps early, a delay buffer gives %.0f / %.0f ps" \
-        [$macro getName] $slow_advance $fast_advance $new_slow $new_fast]
+      puts [format "Clock tree: %s stays %.0f / %.0f ps early, no delay buffer does better" \
+        [$macro getName] $slow_advance $fast_advance]
       continue
     }
+    add_clock_buffer [[$inst findITerm A] getNet] $best_cell [expr {[ord::dbu_to_microns $x] - 1.0}] \
+      [ord::dbu_to_microns $y] $name [list [$inst findITerm A]]
+    eval $refresh
     incr delayed
-    puts [format "Clock tree: %s delayed from %.0f / %.0f to %.0f / %.0f ps early" \
-      [$macro getName] $slow_advance $fast_advance $new_slow $new_fast]
+    puts [format "Clock tree: %s delayed by a %s from %.0f / %.0f to %.0f / %.0f ps early" \
+      [$macro getName] $best_cell $slow_advance $fast_advance {*}$best_advances]
   }
   puts "Clock tree: $delayed macro buffers delayed"
 }
@@ -524,10 +576,11 @@ proc split_slow_leaves {limit rounds refresh} {
           set driver [$iterm getInst]
         }
       }
-      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-        puts "Clock tree: [$net getName] has [llength $loads] slow flops and no buffer driver, and stays as it is"
+      if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+        puts "Clock tree: [$net getName] has [llength $loads] slow flops and no buffer or gate driver, and stays as it is"
         continue
       }
+      set gate [regexp {^ICG} [[$driver getMaster] getName]]
       set x 0
       set y 0
       foreach iterm $loads {
@@ -542,9 +595,28 @@ proc split_slow_leaves {limit rounds refresh} {
           incr inputs
         }
       }
-      if {$count == $inputs} {
+      if {$count == $inputs && $gate && $count >= 2} {
+        # A gate already stands at its flops' centre, so its far half gets
+        # a copy of the gate
+        set located {}
+        foreach iterm $loads {
+          lassign [$iterm getAvgXY] ok load_x load_y
+          lappend located [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $load_x $load_y $iterm]
+        }
+        lassign [split_load_cluster $located [expr {($count + 1) / 2}] 1e6] near far
+        set iterms {}
+        foreach load $far {
+          lappend iterms [lindex $load 3]
+        }
+        place_gate $driver {*}[load_centre $near]
+        set copy [copy_clock_gate $driver $iterms {*}[load_centre $far]]
+        puts "Clock tree: [$net getName], all $count flops over [format %.0f $limit] ps, [llength $iterms] of them on gate copy [$copy getName]"
+      } elseif {$count == $inputs} {
         $driver setLocation [expr {$x / $count}] [expr {$y / $count}]
         puts "Clock tree: [$net getName], all $count loads over [format %.0f $limit] ps, [$driver getName] moved to them"
+      } elseif {$gate} {
+        set copy [copy_clock_gate $driver $loads [expr {$x / $count}] [expr {$y / $count}]]
+        puts "Clock tree: [$net getName], $count flops over [format %.0f $limit] ps on gate copy [$copy getName]"
       } else {
         add_clock_buffer [[$driver findITerm A] getNet] [[$driver getMaster] getName] \
           [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]] \
@@ -575,9 +647,28 @@ proc net_driver {net} {
   return ""
 }
 
-# Find the next larger buffer of the same threshold voltage
+# List the buffers and clock gates above a clock pin, from its leaf driver
+# up to the root buffer
+proc buffers_above {pin} {
+  set buffers {}
+  set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+  while {$driver ne "" && [regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} {
+    set inst [$driver getInst]
+    lappend buffers $inst
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set driver [expr {[$input getNet] eq "NULL" ? "" : [net_driver [$input getNet]]}]
+  }
+  return $buffers
+}
+
+# Find the next larger buffer or clock gate of the same threshold voltage
 proc next_buffer_size {inst} {
   set old [$inst getMaster]
+  if {[regexp {^ICGx([0-9]+)_(ASAP7_75t_[A-Z]+)$} [$old getName] -> size flavor]} {
+    set next [expr {$size + 1}]
+    set candidate [[ord::get_db] findMaster ICGx${next}_$flavor]
+    return [expr {$size < 5 && $candidate ne "NULL" ? $candidate : ""}]
+  }
   if {![regexp {^BUFx([0-9]+)[a-z]*_(ASAP7_75t_[A-Z]+)$} [$old getName] -> size flavor]} {
     return ""
   }
@@ -633,6 +724,7 @@ proc upsize_latest_leaves {window} {
     }
   }
   if {[llength $swapped]} {
+    eval $::clock_refresh
     lassign [arrival_spread [clock_pin_arrivals $flops] slow] count new_low new_high mean
     if {$new_high < $high - 0.05 && $new_high - $new_low <= max($high - $low, 75.0)} {
       foreach {inst old} $swapped {
@@ -644,20 +736,17 @@ proc upsize_latest_leaves {window} {
     foreach {inst old} $swapped {
       $inst swapMaster $old
     }
+    eval $::clock_refresh
     puts [format "Clock upsize: %d leaf drivers up together gave %.1f ps latest and %.1f ps skew, undone" \
       [expr {[llength $swapped] / 2}] $new_high [expr {$new_high - $new_low}]]
   }
 
   # Add the buffers above the latest flop's leaf
   if {$latest_pin ne ""} {
-    set driver [net_driver [[sta::sta_to_db_pin $latest_pin] getNet]]
-    while {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-      set inst [$driver getInst]
+    foreach inst [buffers_above $latest_pin] {
       if {$inst ni $drivers} {
         lappend drivers $inst
       }
-      set input [[$inst findITerm A] getNet]
-      set driver [expr {$input eq "NULL" ? "" : [net_driver $input]}]
     }
   }
 
@@ -670,6 +759,7 @@ proc upsize_latest_leaves {window} {
       continue
     }
     $inst swapMaster $master
+    eval $::clock_refresh
     lassign [arrival_spread [clock_pin_arrivals $flops] slow] count new_low new_high mean
     if {$new_high < $high - 0.05 && $new_high - $new_low <= max($high - $low, 75.0)} {
       puts [format "Clock upsize: %s %s -> %s, latest flop %.1f to %.1f ps" [$inst getName] [$old getName] \
@@ -679,6 +769,7 @@ proc upsize_latest_leaves {window} {
       incr resized
     } else {
       $inst swapMaster $old
+      eval $::clock_refresh
       puts [format "Clock upsize: %s stays %s, one size up gave %.1f ps latest and %.1f ps skew" [$inst getName] \
         [$old getName] $new_high [expr {$new_high - $new_low}]]
     }
@@ -726,14 +817,10 @@ proc pull_late_port_registers {window early_limit insertion_limit skew_limit} {
   for {set round 1} {$round <= 3 && [llength $outside]} {incr round} {
     set candidates {}
     foreach name $outside {
-      set driver [net_driver [[sta::sta_to_db_pin [get_pins $name]] getNet]]
-      while {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-        set inst [$driver getInst]
+      foreach inst [buffers_above [get_pins $name]] {
         if {$inst ni $candidates} {
           lappend candidates $inst
         }
-        set input [[$inst findITerm A] getNet]
-        set driver [expr {$input eq "NULL" ? "" : [net_driver $input]}]
       }
     }
     set changed 0
@@ -744,6 +831,7 @@ proc pull_late_port_registers {window early_limit insertion_limit skew_limit} {
         continue
       }
       $inst swapMaster $master
+      eval $::clock_refresh
       lassign [port_register_spread $flops $ports $window] new_early new_late new_outside new_high new_skew
       if {$new_late < $late - 0.05 && $new_early >= min($early, -$early_limit)
           && $new_high <= max($high, $insertion_limit) && $new_skew <= max($skew, $skew_limit)} {
@@ -757,6 +845,7 @@ proc pull_late_port_registers {window early_limit insertion_limit skew_limit} {
         }
       } else {
         $inst swapMaster $old
+        eval $::clock_refresh
         puts [format "Clock port: %s stays %s, one size up gave port flops %+.1f to %+.1f ps, latest flop %.1f ps, skew %.1f ps" \
           [$inst getName] [$old getName] $new_early $new_late $new_high $new_skew]
       }
@@ -768,4 +857,245 @@ proc pull_late_port_registers {window early_limit insertion_limit skew_limit} {
   puts [format "Clock port: latest port flop %+.1f ps before, %+.1f ps after, %d beyond %.0f ps, %d buffers upsized" \
     $start $late [llength $outside] $window $resized]
   return $resized
+}
+
+# Find the pin centre of an instance terminal or of a port's first pin, in
+# database units
+proc terminal_xy {terminal} {
+  if {[string match *dbBTerm* $terminal]} {
+    set box [[lindex [$terminal getBPins] 0] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+  }
+  lassign [$terminal getAvgXY] ok x y
+  return [list $x $y]
+}
+
+# List the clock nets above the last level, from the clock ports down
+# A net lies above the last level when every load is a buffer or a clock
+# gate. Each entry is {net driver loads}, where driver is the driving
+# instance terminal or the clock port.
+proc trunk_nets {} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach port {clk cfg_clk} {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  set seen [dict create]
+  set trunk {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set loads {}
+    set sinks 0
+    set driver ""
+    foreach bterm [$net getBTerms] {
+      set driver $bterm
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+        lappend loads $iterm
+        set output [[$inst getFirstOutput] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } else {
+        incr sinks
+      }
+    }
+    if {!$sinks && [llength $loads] && $driver ne ""} {
+      lappend trunk [list $net $driver $loads]
+    }
+  }
+  return $trunk
+}
+
+# Find the width plus height of a net's pins in um
+proc terminal_span {terminals} {
+  set xs {}
+  set ys {}
+  foreach terminal $terminals {
+    lassign [terminal_xy $terminal] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Tell whether a buffer drives a macro clock pin
+proc is_macro_buffer {inst} {
+  set output [[$inst getFirstOutput] getNet]
+  if {$output ne "NULL"} {
+    foreach iterm [$output getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Move an instance so that its pin centre lies at a point in database units
+proc move_clock_cell {inst x y} {
+  lassign [terminal_xy [$inst getFirstOutput]] px py
+  lassign [$inst getLocation] lx ly
+  $inst setLocation [expr {round($lx + $x - $px)}] [expr {round($ly + $y - $py)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Find the point at a distance in um from one point toward another
+proc point_toward {from to distance} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
+  if {$length < 1} {
+    return $from
+  }
+  set share [expr {min(1.0, [ord::microns_to_dbu $distance] / $length)}]
+  return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+}
+
+# Find the points every spacing um on a line out sideways from start
+# The line stands square to the way from start to end, on the side of the
+# core's middle.
+proc spur_points {start end count spacing} {
+  lassign $start x0 y0
+  lassign $end x1 y1
+  set core [[ord::get_db_block] getCoreArea]
+  set mx [expr {([$core xMin] + [$core xMax]) / 2.0}]
+  set my [expr {([$core yMin] + [$core yMax]) / 2.0}]
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  if {hypot($dx, $dy) < 1} {
+    set vx [expr {$mx - $x0}]
+    set vy [expr {$my - $y0}]
+  } else {
+    set vx [expr {-$dy}]
+    set vy $dx
+    if {$vx * ($mx - $x0) + $vy * ($my - $y0) < 0} {
+      set vx [expr {-$vx}]
+      set vy [expr {-$vy}]
+    }
+  }
+  set norm [expr {max(hypot($vx, $vy), 1.0)}]
+  set step [expr {[ord::microns_to_dbu $spacing] / $norm}]
+  set points {}
+  for {set position 1} {$position <= $count} {incr position} {
+    lappend points [list [expr {$x0 + $vx * $step * $position}] [expr {$y0 + $vy * $step * $position}]]
+  }
+  return $points
+}
+
+# Keep the buffers above the last level apart from their loads
+# The detailed router runs a net whose pins all lie within a few microns
+# straight on M2 to M5, off its M6/M7 guide (base-10: 60.8 um on 35 such
+# nets). For each net above the last level whose pins span less than
+# min_span um, the buffers of its chain move apart: a chain is the run of
+# buffers that each feed only the next, from the cell that drives the first
+# (the anchor) to the loads of the last. Below a port or a clock gate the
+# buffers stand every spacing um from the anchor, since the port's modelled
+# driver should see a short wire; otherwise they stand every spacing um from
+# the loads back toward the anchor. Clock gates and macro buffers stay where
+# they are. Where the anchor lies too close to the loads for that, the
+# buffers stand every spacing um on a line out sideways from the anchor,
+# toward the core's middle, so that every net of the chain is at least that
+# long. Returns the number of buffers moved.
+proc spread_short_trunk_nets {min_span spacing} {
+  set moved 0
+  set spurs 0
+  set done [dict create]
+  foreach entry [trunk_nets] {
+    lassign $entry net driver loads
+    if {[terminal_span [concat [list $driver] $loads]] >= $min_span} {
+      continue
+    }
+    # Find the chain: up from the driver while each buffer is the only load
+    # of its input net, and down while a net's only load is a plain buffer
+    set chain {}
+    if {[string match *dbITerm* $driver]} {
+      set inst [$driver getInst]
+      while {[regexp {^BUF} [[$inst getMaster] getName]] && ![is_macro_buffer $inst]} {
+        set chain [linsert $chain 0 $inst]
+        set input [[$inst findITerm A] getNet]
+        set up [net_driver $input]
+        if {[llength [$input getITerms]] != 2 || $up eq "" || ![regexp {^BUF} [[[$up getInst] getMaster] getName]]} {
+          break
+        }
+        set inst [$up getInst]
+      }
+    }
+    set tail $loads
+    while {[llength $tail] == 1} {
+      set inst [[lindex $tail 0] getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]] || [is_macro_buffer $inst]} {
+        break
+      }
+      lappend chain $inst
+      set tail {}
+      foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend tail $iterm
+        }
+      }
+    }
+    if {![llength $chain] || [dict exists $done [[lindex $chain 0] getName]]} {
+      continue
+    }
+    foreach inst $chain {
+      dict set done [$inst getName] 1
+    }
+
+    # Anchor and end points
+    set first [lindex $chain 0]
+    set input [[$first findITerm A] getNet]
+    set anchor [net_driver $input]
+    if {$anchor eq ""} {
+      set anchor [lindex [$input getBTerms] 0]
+    }
+    set from_anchor [expr {[string match *dbBTerm* $anchor] || [regexp {^ICG} [[[$anchor getInst] getMaster] getName]]}]
+    set start [terminal_xy $anchor]
+    set x 0
+    set y 0
+    foreach iterm $tail {
+      lassign [terminal_xy $iterm] tx ty
+      set x [expr {$x + $tx}]
+      set y [expr {$y + $ty}]
+    }
+    set end [list [expr {$x / [llength $tail]}] [expr {$y / [llength $tail]}]]
+    set count [llength $chain]
+    set length [expr {hypot([lindex $end 0] - [lindex $start 0], [lindex $end 1] - [lindex $start 1]) \
+      / [ord::microns_to_dbu 1.0]}]
+    set step [expr {$length / ($count + 1)}]
+    if {$step < $spacing} {
+      set points [spur_points $start $end $count $spacing]
+    } else {
+      set points {}
+      for {set position 1} {$position <= $count} {incr position} {
+        if {$from_anchor} {
+          lappend points [point_toward $start $end [expr {$spacing * $position}]]
+        } else {
+          lappend points [point_toward $end $start [expr {$spacing * ($count + 1 - $position)}]]
+        }
+      }
+    }
+    foreach inst $chain point $points {
+      move_clock_cell $inst {*}$point
+      incr moved
+    }
+    if {$step < $spacing} {
+      incr spurs
+      puts [format "Clock spread: %s, %d buffers between cells %.1f um apart, set out sideways" \
+        [$net getName] $count $length]
+    }
+  }
+  puts "Clock spread: $moved buffers moved apart from their loads, $spurs chains set out sideways"
+  return $moved
 }

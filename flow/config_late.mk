@@ -8,19 +8,37 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export TIMING_SDC_FILE = $(PROJECT_DIR)/constraints/tarvos_itp_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Build the tree with SLVT buffers and level balancing
-# The tree's default non-default rule made the global router count about 200
-# tracks in a tile on M6 and M7 (GRT-0273), so it is left off.
-export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none \
+# Build the ungated trees with SLVT buffers
+# Only the nets of the clock ports get a tree. The clock gates, copied for
+# each leaf cluster before the builder runs, are among their sinks and drive
+# their flops directly. The tree's default non-default rule made the global
+# router count about 200 tracks in a tile on M6 and M7 (GRT-0273), so it is
+# left off.
+export CTS_ARGS ?= -clk_nets {clk cfg_clk} -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -distance_between_buffers 60 -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+
+# Leaf clusters of the clock gates, in flops and in um of width plus height
+# With 20 flops and 40 um, an ICGx5 left 16 flops of a region entry at 57 ps
+# of slew at SS (trial gc_b), where the leaf limit is 50 ps.
+export CLOCK_GATE_CLUSTER_SIZE ?= 16
+export CLOCK_GATE_CLUSTER_SPAN ?= 30
 
 # Root, macro and trim buffers
 # A macro's two clock pins load 50 fF, on which a BUFx6f gave 96 ps of slew at SS.
 export CLOCK_ROOT_CELL ?= BUFx16f_ASAP7_75t_SL
 export CLOCK_MACRO_CELL ?= BUFx12f_ASAP7_75t_SL
 export CLOCK_TRIM_CELL ?= BUFx4_ASAP7_75t_SL
+export CLOCK_MACRO_DELAY_CELLS ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+
+# Early leaf nets get a trim buffer only in the own H-tree's comparison build
+# (make htree-trial)
 export CLOCK_TRIM_WINDOW ?= 70
+
+# Nets above the last level whose pins span less than this many um get their
+# buffers moved this many um apart
+export CLOCK_TRUNK_MIN_SPAN ?= 15
+export CLOCK_TRUNK_SPACING ?= 20
 
 # Latest flop aimed at on placement estimates, in ps at SS
 # Routing added 5 ps in run base-5 (347 ps at the tree, 352 routed).

@@ -17,37 +17,42 @@ add_clock_buffer [[$block findBTerm clk] getNet] $::env(CLOCK_ROOT_CELL) \
 estimate_parasitics -placement
 
 # Size each clock gate for its load
-# The gates come from synthesis at x1. Behind one, the tree builder places
-# the first buffer at the centre of its flops, or hangs the flops on the gate
-# itself, and an x1 gate then gave up to 145 ps of slew on routed wires. The
-# leaf wires run on M2 and M3, so their estimate uses those layers here.
+# The gates come from synthesis at x1, and each now drives its leaf cluster
+# directly. The leaf wires run on M2 and M3, so their estimate uses those
+# layers here. A swapped cell drops the estimated parasitics of its nets, so
+# every gate over the limit goes up one size in a round, and the estimate is
+# made again before the next round.
 set_wire_rc -clock -layers {M2 M3}
 estimate_parasitics -placement
 set gate_slew $::env(CLOCK_GATE_SLEW)
 set resized 0
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {![regexp {^ICGx1_(ASAP7_75t_[A-Z]+)$} $master_name -> flavor]} {
-    continue
-  }
-  set pin [get_pins [$inst getName]/GCLK]
-  foreach size {2 3 4 5} {
-    if {[get_property $pin slew_max] <= $gate_slew} {
-      break
+for {set round 1} {$round <= 4} {incr round} {
+  set changed 0
+  foreach gate [clock_gate_insts] {
+    set master [next_buffer_size $gate]
+    if {$master ne "" && [get_property [get_pins [$gate getName]/GCLK] slew_max] > $gate_slew} {
+      $gate swapMaster $master
+      incr changed
     }
-    $inst swapMaster [[ord::get_db] findMaster ICGx${size}_$flavor]
-    incr resized
   }
+  if {!$changed} {
+    break
+  }
+  incr resized $changed
+  estimate_parasitics -placement
 }
 puts "Clock tree: $resized clock gate size steps for $gate_slew ps of slew"
 set_wire_rc -clock -layers {M6 M7}
 estimate_parasitics -placement
 
-# Split the widest leaf nets, pull in the latest branches, then delay the
-# early leaf nets
+# Split the widest leaf nets, then pull in the latest branches
 split_slow_leaves $::env(CLOCK_LEAF_SLEW) 3 {estimate_parasitics -placement}
 pull_late_branches $::env(CLOCK_INSERTION_TARGET) {estimate_parasitics -placement}
-trim_early_leaves $::env(CLOCK_TRIM_WINDOW) 3 {estimate_parasitics -placement}
+
+# Move the buffers above the last level apart from their loads, before the
+# macros are fed from the tree
+spread_short_trunk_nets $::env(CLOCK_TRUNK_MIN_SPAN) $::env(CLOCK_TRUNK_SPACING)
+estimate_parasitics -placement
 
 # Give each macro a clock buffer in front of its pin edge
 # Both clock pins of a macro load 50 fF, which no leaf buffer can carry
@@ -83,6 +88,9 @@ estimate_parasitics -placement
 feed_macro_buffers $::env(CLOCK_MACRO_ADVANCE) $::env(CLOCK_MACRO_GUARD) 1 {estimate_parasitics -placement}
 delay_early_macros $::env(CLOCK_MACRO_ADVANCE) $::env(CLOCK_MACRO_GUARD) {estimate_parasitics -placement}
 split_slow_leaves $::env(CLOCK_LEAF_SLEW) 3 {estimate_parasitics -placement}
+
+# Move the macro delay buffers apart from their macro buffers
+spread_short_trunk_nets $::env(CLOCK_TRUNK_MIN_SPAN) $::env(CLOCK_TRUNK_SPACING)
 
 # Read the constraints again with the tree built
 # Port delays now count from the mean register arrival.
@@ -142,6 +150,7 @@ report_leaf_slew $::env(CLOCK_LEAF_SLEW) "Trial global route"
 # up to 1.5 ps. Upsized here, the buffers are placed and routed with the rest.
 # Done on placement estimates after the bypass, it took the latest flop from
 # 341 to 339 ps, yet the tree as built came out at 351 ps with 80 ps of skew.
+set ::clock_refresh {estimate_parasitics -global_routing}
 for {set round 1} {$round <= 3} {incr round} {
   lassign [arrival_spread [clock_pin_arrivals [lindex [clock_sink_pins] 0]] slow] count low high mean
   if {$high <= $::env(CLOCK_ROUTE_INSERTION_TARGET) || ![upsize_latest_leaves 4]} {
@@ -150,6 +159,6 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 pull_late_port_registers $::env(CLOCK_PORT_WINDOW) $::env(CLOCK_PORT_EARLY_LIMIT) $::env(CLOCK_ROUTE_INSERTION_TARGET) 75
 report_clock_arrivals "Trial global route after upsizing"
-trim_early_leaves $::env(CLOCK_TRIM_WINDOW) 1 {}
+spread_short_trunk_nets $::env(CLOCK_TRUNK_MIN_SPAN) $::env(CLOCK_TRUNK_SPACING)
 detailed_placement
 check_placement -verbose

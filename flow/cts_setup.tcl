@@ -26,3 +26,9 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: $unhooked macro clock pins taken off the tree"
 
+
+# Make each clock gate the last level of its branch
+# Leaf clusters follow the tree builder's own sink clustering (20 sinks,
+# 40 um).
+source $flow_dir/clock_gates.tcl
+clone_clock_gates $::env(CLOCK_GATE_CLUSTER_SIZE) $::env(CLOCK_GATE_CLUSTER_SPAN)

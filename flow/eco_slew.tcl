@@ -31,14 +31,14 @@ proc split_slow_nets {limit} {
   return [split_nets $nets eco_slew_split]
 }
 
-# Split a net between its buffer driver and a copy of it
-# The copy, fed from the same net, takes the loads on the far side of the
+# Split a net between its buffer or clock gate driver and a copy of it
+# The copy, fed from the same nets, takes the loads on the far side of the
 # longer extent of the net and sits at their centre, so those loads keep
 # about the same arrival on a shorter wire.
 proc split_net {net name} {
   set driver [net_driver $net]
-  if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    puts "ECO split: [$net getName] has no buffer driver and stays as it is"
+  if {$driver eq "" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} {
+    puts "ECO split: [$net getName] has no buffer or gate driver and stays as it is"
     return 0
   }
   set inst [$driver getInst]
@@ -74,6 +74,11 @@ proc split_net {net name} {
   if {!$count} {
     puts "ECO split: [$net getName] has no load beyond its driver and stays as it is"
     return 0
+  }
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    set copy [copy_clock_gate $inst $loads [expr {$x / $count}] [expr {$y / $count}]]
+    puts "ECO split: [$net getName], $count of [llength $sinks] loads on gate copy [$copy getName]"
+    return 1
   }
   set input_net [[$inst findITerm A] getNet]
   add_clock_buffer $input_net [[$inst getMaster] getName] [ord::dbu_to_microns [expr {$x / $count}]] \

@@ -29,8 +29,10 @@ foreach name $reserved_layers {
 }
 
 # Trace the clock networks from their ports
-# A net whose loads are all buffers or inverters lies above the last buffer
-# level. Clock gates pass the clock on, and their output nets are traced too.
+# A net whose loads are all buffers, inverters or clock gates lies above the
+# last buffer level, since a clock gate that drives flops is a level of the
+# tree like a buffer. Clock gates pass the clock on, and their output nets are
+# traced too.
 proc is_buffer {inst} { return [regexp {^(BUF|HB|INV|CKINV|CKBUF)} [[$inst getMaster] getName]] }
 proc is_clock_gate {inst} { return [regexp {^ICG} [[$inst getMaster] getName]] }
 
@@ -55,7 +57,7 @@ while {[llength $queue] > 0} {
       set output [[$inst getFirstOutput] getNet]
       if {$output ne "NULL"} { lappend queue $output }
     }
-    if {![is_buffer $inst]} { incr sinks }
+    if {![is_buffer $inst] && ![is_clock_gate $inst]} { incr sinks }
   }
   if {$sinks > 0} { lappend leaf_nets $net } else { lappend trunk_nets $net }
 }
