@@ -994,20 +994,58 @@ proc spur_points {start end count spacing} {
   return $points
 }
 
+# Find the points that cut a path of points into count + 1 equal lengths
+proc path_points {path count} {
+  set lengths {}
+  set total 0.0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    set piece [expr {hypot([lindex $to 0] - [lindex $from 0], [lindex $to 1] - [lindex $from 1])}]
+    lappend lengths $piece
+    set total [expr {$total + $piece}]
+  }
+  set points {}
+  for {set position 1} {$position <= $count} {incr position} {
+    set goal [expr {$total * $position / ($count + 1)}]
+    set index 0
+    while {$index < [llength $lengths] - 1 && $goal > [lindex $lengths $index]} {
+      set goal [expr {$goal - [lindex $lengths $index]}]
+      incr index
+    }
+    set piece [lindex $lengths $index]
+    set share [expr {$piece > 0 ? min(1.0, $goal / $piece) : 0.0}]
+    lassign [lindex $path $index] x0 y0
+    lassign [lindex $path [expr {$index + 1}]] x1 y1
+    lappend points [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+  }
+  return $points
+}
+
+# Keep a point 1 um inside the core area
+proc inside_core {point} {
+  set core [[ord::get_db_block] getCoreArea]
+  set margin [ord::microns_to_dbu 1.0]
+  lassign $point x y
+  return [list [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}] \
+    [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]]
+}
+
 # Keep the buffers above the last level apart from their loads
 # The detailed router runs a net whose pins all lie within a few microns
 # straight on M2 to M5, off its M6/M7 guide (base-10: 60.8 um on 35 such
 # nets). For each net above the last level whose pins span less than
 # min_span um, the buffers of its chain move apart: a chain is the run of
 # buffers that each feed only the next, from the cell that drives the first
-# (the anchor) to the loads of the last. Below a port or a clock gate the
-# buffers stand every spacing um from the anchor, since the port's modelled
-# driver should see a short wire; otherwise they stand every spacing um from
-# the loads back toward the anchor. Clock gates and macro buffers stay where
-# they are. Where the anchor lies too close to the loads for that, the
-# buffers stand every spacing um on a line out sideways from the anchor,
-# toward the core's middle, so that every net of the chain is at least that
-# long. Returns the number of buffers moved.
+# (the anchor) to the loads of the last. A single buffer below a port or a
+# clock gate stands spacing um from the anchor, since the port's modelled
+# driver should see a short wire; otherwise it stands spacing um from its
+# loads toward the anchor. Clock gates and macro buffers stay where they
+# are. Where the anchor lies too close to the loads for that, a single
+# buffer stands spacing um out sideways from the anchor, toward the core's
+# middle, so that both its nets are at least that long. A chain of several
+# buffers keeps the path on which the tree builder laid it and is spread
+# evenly along it: in trial gc_d, chains set out sideways went outside the
+# core and took the latest flop from 304 to 455 ps. Returns the number of
+# buffers moved.
 proc spread_short_trunk_nets {min_span spacing} {
   set moved 0
   set spurs 0
@@ -1074,23 +1112,30 @@ proc spread_short_trunk_nets {min_span spacing} {
     set length [expr {hypot([lindex $end 0] - [lindex $start 0], [lindex $end 1] - [lindex $start 1]) \
       / [ord::microns_to_dbu 1.0]}]
     set step [expr {$length / ($count + 1)}]
-    if {$step < $spacing} {
-      set points [spur_points $start $end $count $spacing]
-    } else {
-      set points {}
-      for {set position 1} {$position <= $count} {incr position} {
-        if {$from_anchor} {
-          lappend points [point_toward $start $end [expr {$spacing * $position}]]
-        } else {
-          lappend points [point_toward $end $start [expr {$spacing * ($count + 1 - $position)}]]
-        }
+    set sideways 0
+    if {$count > 1} {
+      # A longer chain keeps its own path and spreads evenly along it
+      set path [list $start]
+      foreach inst $chain {
+        lappend path [terminal_xy [$inst getFirstOutput]]
       }
+      lappend path $end
+      set points [path_points $path $count]
+    } elseif {$step >= $spacing} {
+      if {$from_anchor} {
+        set points [list [point_toward $start $end $spacing]]
+      } else {
+        set points [list [point_toward $end $start $spacing]]
+      }
+    } else {
+      set points [spur_points $start $end $count $spacing]
+      set sideways 1
     }
     foreach inst $chain point $points {
-      move_clock_cell $inst {*}$point
+      move_clock_cell $inst {*}[inside_core $point]
       incr moved
     }
-    if {$step < $spacing} {
+    if {$sideways} {
       incr spurs
       puts [format "Clock spread: %s, %d buffers between cells %.1f um apart, set out sideways" \
         [$net getName] $count $length]
