@@ -158,13 +158,17 @@ proc ungated_taps {} {
 # until then, and that made macros land up to 25 ps later than measured. A tap
 # whose sinks pass the leaf slew limit counts as a miss too, because in base-6
 # the macro buffers left four taps at 65 to 89 ps.
-proc macro_advance_error {advances targets guards} {
+# An advance past the guard at the early end costs early_cost instead of 1000,
+# so that the last pass can prefer a tap that lands a macro early, which a
+# delay buffer then mends, to one that lands it late, which nothing mends.
+proc macro_advance_error {advances targets guards {early_cost 1000}} {
   set error 0.0
   foreach advance $advances target $targets guard $guards {
     set error [expr {$error + abs($advance - $target)}]
-    set excess [expr {max($guard - $advance, $advance - (40 - $guard))}]
-    if {$excess > 0} {
-      set error [expr {$error + 1000 + 10 * $excess}]
+    if {$advance < $guard} {
+      set error [expr {$error + 1000 + 10 * ($guard - $advance)}]
+    } elseif {$advance > 40 - $guard} {
+      set error [expr {$error + $early_cost + 10 * ($advance - (40 - $guard))}]
     }
   }
   return $error
@@ -205,7 +209,7 @@ proc macro_advances {pin means} {
   return $advances
 }
 
-proc feed_macro_buffers {target guard {keep_fitting 0} {refresh {}}} {
+proc feed_macro_buffers {target guard {keep_fitting 0} {refresh {}} {early_cost 1000}} {
   set block [ord::get_db_block]
   set means [flop_means]
   lassign $means mean fast_mean
@@ -235,7 +239,7 @@ proc feed_macro_buffers {target guard {keep_fitting 0} {refresh {}}} {
     set best_error 1e9
     if {$best ne "NULL"} {
       set best_advances [macro_advances $pin $means]
-      set best_error [macro_advance_error $best_advances $targets $guards]
+      set best_error [macro_advance_error $best_advances $targets $guards $early_cost]
       if {[tap_slew $best] > $::env(CLOCK_LEAF_SLEW)} {
         set best_error [expr {$best_error + 1000}]
       }
@@ -254,14 +258,16 @@ proc feed_macro_buffers {target guard {keep_fitting 0} {refresh {}}} {
 
     # With fresh parasitics for each trial, try only the three taps whose
     # arrival, plus the buffer's delay on its present tap, lands the macro
-    # nearest the target at SS. Each trial costs a full estimate.
+    # best at SS. Each trial costs a full estimate.
     if {$refresh ne "" && $best ne "NULL"} {
       set input_pin [get_pins [$buffer getName]/A]
       set input_time [dict get [clock_pin_arrivals $input_pin] [get_full_name $input_pin] slow]
       set delay [expr {$mean - [lindex $best_advances 0] - $input_time}]
       set predicted {}
       foreach candidate $candidates {
-        lappend predicted [list [expr {abs($mean - [lindex $candidate 2] - $delay - $target)}] {*}$candidate]
+        set advance [expr {$mean - [lindex $candidate 2] - $delay}]
+        lappend predicted [list [macro_advance_error [list $advance] [list $target] [list $guard] $early_cost] \
+          {*}$candidate]
       }
       set candidates {}
       foreach candidate [lrange [lsort -real -index 0 $predicted] 0 2] {
@@ -277,7 +283,7 @@ proc feed_macro_buffers {target guard {keep_fitting 0} {refresh {}}} {
       $input connect $net
       eval $refresh
       set advances [macro_advances $pin $means]
-      set error [macro_advance_error $advances $targets $guards]
+      set error [macro_advance_error $advances $targets $guards $early_cost]
       if {[tap_slew $net] > $::env(CLOCK_LEAF_SLEW)} {
         set error [expr {$error + 1000}]
       }
@@ -454,7 +460,8 @@ proc pull_late_branches {target refresh} {
 # Delay the macros that still land too early
 # A macro that lands within the guard of the early end, or beyond it, on its
 # best tap gets a delay buffer in front of its macro buffer. Each cell of the
-# list is tried, timed on fresh parasitics, and the one whose advances at both
+# list is tried where the spread places it, timed on fresh parasitics, and the
+# one whose advances at both
 # corners come nearest the targets, counting the guards as the feed does,
 # stays, if it does better than no buffer. In trial gc_c a BUFx4 moved five
 # macros from about 35 / 18 ps early to 6 to 11 / 0 to 3 ps, past the guard
@@ -491,6 +498,7 @@ proc delay_early_macros {target guard refresh} {
     foreach cell $::env(CLOCK_MACRO_DELAY_CELLS) {
       set buffer [add_clock_buffer [[$inst findITerm A] getNet] $cell \
         [expr {[ord::dbu_to_microns $x] - 1.0}] [ord::dbu_to_microns $y] $name [list [$inst findITerm A]]]
+      spread_short_trunk_nets $::env(CLOCK_TRUNK_MIN_SPAN) $::env(CLOCK_TRUNK_SPACING)
       eval $refresh
       set advances [macro_advances $pin $means]
       set error [macro_advance_error $advances $targets $guards]
@@ -512,6 +520,7 @@ proc delay_early_macros {target guard refresh} {
     }
     add_clock_buffer [[$inst findITerm A] getNet] $best_cell [expr {[ord::dbu_to_microns $x] - 1.0}] \
       [ord::dbu_to_microns $y] $name [list [$inst findITerm A]]
+    spread_short_trunk_nets $::env(CLOCK_TRUNK_MIN_SPAN) $::env(CLOCK_TRUNK_SPACING)
     eval $refresh
     incr delayed
     puts [format "Clock tree: %s delayed by a %s from %.0f / %.0f to %.0f / %.0f ps early" \

@@ -85,7 +85,8 @@ estimate_parasitics -placement
 # buffer.
 feed_macro_buffers $::env(CLOCK_MACRO_ADVANCE) $::env(CLOCK_MACRO_GUARD)
 estimate_parasitics -placement
-feed_macro_buffers $::env(CLOCK_MACRO_ADVANCE) $::env(CLOCK_MACRO_GUARD) 1 {estimate_parasitics -placement}
+feed_macro_buffers $::env(CLOCK_MACRO_ADVANCE) $::env(CLOCK_MACRO_GUARD) 1 {estimate_parasitics -placement} 100
+spread_short_trunk_nets $::env(CLOCK_TRUNK_MIN_SPAN) $::env(CLOCK_TRUNK_SPACING)
 delay_early_macros $::env(CLOCK_MACRO_ADVANCE) $::env(CLOCK_MACRO_GUARD) {estimate_parasitics -placement}
 split_slow_leaves $::env(CLOCK_LEAF_SLEW) 3 {estimate_parasitics -placement}
 
