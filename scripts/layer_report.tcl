@@ -173,6 +173,45 @@ proc inside_any {segment boxes} {
   return 0
 }
 
+# Find how far a segment reaches past the nearest pin of its net, in whole
+# half microns rounded up
+proc pin_reach {net segment} {
+  lassign $segment layer x0 y0 x1 y1
+  set reach 1e9
+  foreach box [access_boxes $net 0] {
+    lassign $box bx0 by0 bx1 by1
+    set reach [expr {min($reach, max($bx0 - $x0, $x1 - $bx1, $by0 - $y0, $y1 - $by1, 0))}]
+  }
+  return [expr {ceil(2.0 * $reach / [[ord::get_db_block] getDbUnitsPerMicron]) / 2.0}]
+}
+
+# Find a net's driving instance terminal, or none for a port
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# Find the width plus height of a net's pins in database units
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 # Add up the clock nets by level
 # Trunk wire off M6 and M7 within 1 um of one of the net's pins is pin access,
 # because the route must come down to the cell pins on M1 there. It is shown
@@ -181,6 +220,8 @@ set access_reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 set trunk [dict create]
 set leaf [dict create]
 set access [dict create]
+set off_by_net [dict create]
+set off_by_reach [dict create]
 set unrouted {}
 foreach level {trunk leaf} {
   foreach net [set ${level}_nets] {
@@ -196,9 +237,37 @@ foreach level {trunk leaf} {
         dict incr access $name [segment_length $segment]
       } else {
         dict incr $level $name [segment_length $segment]
+        if {$level eq "trunk" && $name ni $trunk_layers} {
+          dict incr off_by_net [$net getName] [segment_length $segment]
+          dict incr off_by_reach [pin_reach $net $segment] [segment_length $segment]
+        }
       }
     }
   }
+}
+
+# List the trunk wire off M6 and M7 by net and by its reach past the nearest
+# pin, when LAYER_REPORT_NETS names a file
+if {[info exists ::env(LAYER_REPORT_NETS)] && $::env(LAYER_REPORT_NETS) ne ""} {
+  set out [open $::env(LAYER_REPORT_NETS) w]
+  puts $out "Clock wire above the last buffer level off [join $trunk_layers { and }], outside the pin access"
+  puts $out "\nBy reach past the nearest pin of the net (um, rounded up to 0.5):"
+  foreach reach [lsort -real [dict keys $off_by_reach]] {
+    puts $out [format "  up to %4.1f um: %6.1f um" $reach [um [dict get $off_by_reach $reach]]]
+  }
+  puts $out "\nBy net (um off the layers, span of the pins as width plus height in um, pins, driver):"
+  set rows {}
+  dict for {name length} $off_by_net {
+    set net [$block findNet $name]
+    set terminals [concat [$net getITerms] [$net getBTerms]]
+    set driver [expr {[set term [net_driver_iterm $net]] eq "" ? "port" : [[[$term getInst] getMaster] getName]}]
+    lappend rows [list [um $length] [um [pin_span $net]] [llength $terminals] $name $driver]
+  }
+  foreach row [lsort -real -decreasing -index 0 $rows] {
+    puts $out [format "  %6.2f  %6.1f  %3d  %s (%s)" {*}$row]
+  }
+  close $out
+  puts "$check_name: wrote $::env(LAYER_REPORT_NETS)"
 }
 
 # Add up every routed net and its shapes on the reserved tracks
