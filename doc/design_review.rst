@@ -152,7 +152,8 @@ Closure findings
 A reading of the first signed-off database (the ECO of run base-5) against the requirements gave seven more
 findings. Each was traced to its cause in the trials of runs/trials-6.rst and fixed in the flow, except where
 the last column says otherwise. The clean runs of runs/base-7.rst gave two more (DR-22 and DR-23), and
-base-9 to base-11 two more (DR-24 and DR-25, runs/base-10.rst).
+base-9 to base-11 two more (DR-24 and DR-25, runs/base-10.rst), and the release 1.1 work two more (DR-26 and
+DR-27, runs/base-12.rst).
 
 .. list-table::
    :header-rows: 1
@@ -249,4 +250,26 @@ base-9 to base-11 two more (DR-24 and DR-25, runs/base-10.rst).
        which removed its tie nets in the order of their database handles, whose text holds addresses.
      - medium
      - The scan stitch removes the tie nets by name.
-     - not yet covered: no clean run of the change has been made (runs/base-10.rst)
+     - two clean runs of commit 677cfa4 to global route, rep_a and rep_b, whose databases are equal at every
+       stage but for the clone's path; and DR-26
+   * - DR-26
+     - A clean ``make signoff`` of commit 677cfa4 on another machine gave SIGNOFF FAIL on ``rebuilt`` alone:
+       891 entries of the slow model and 446 of the fast one differed from base-10's committed views. A clean
+       checkout therefore did not sign off by itself.
+     - high
+     - The build is shown to repeat itself: two clean runs of one commit, in fresh clones at different paths
+       on one machine at eight threads, are compared stage by stage, and the views committed from one are
+       judged on the other's build.
+     - base-12 and base-13, clean runs of commit ab41838 (runs/base-12.rst): every stage database equal but
+       for the clone's folder name, and equal views; with base-12's views committed, ``signoff run --record``
+       on base-12's build and ``--release`` on base-13's both give SIGNOFF PASS
+   * - DR-27
+     - Clock wire above the last buffer level ran off M6 and M7 (91.6 um in base-10), two thirds of it on nets
+       between cells that stand side by side: behind each clock gate the tree builder put a buffer beside the
+       gate and more buffers beside that one, and trim buffers stood beside the leaf drivers they delayed.
+     - medium
+     - Each clock gate is copied for each leaf cluster of its flops and drives them directly, the builder
+       builds only the trees of the clock ports, no trim buffer is added, and the buffers of any net above
+       the last level whose pins span less than 15 um move 20 um apart.
+     - base-12 (runs/base-12.rst): 68.8 um off M6/M7, none of it between neighbouring cells behind a gate;
+       61.0 um are via-stack jogs within 2.5 um of a clock pin, so the target stays open in signoff/pending

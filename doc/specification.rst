@@ -609,47 +609,81 @@ sit within 40 ps of the mean flop arrival at SS and FF. The macro clocks are tak
 the tree, so that they arrive up to 40 ps early, which speeds the P3 read. That advance is measured
 separately from skew. Trunk and H-tree buffers use SLVT, and SLVT cells stay at or below 25% of all cells.
 
-The tree as built differs from that plan. The tree builder makes the trunk and the clusters from SLVT
-buffers (x4 to x12), with the macro clock pins taken off before it runs. The flow then adds a BUFx16f root
-buffer beside the ``clk`` pin and sizes each clock gate for 40 ps of output slew at SS. The builder balances
-gated branches with chains of delay buffers, and its estimate left the latest flops 40 to 80 ps behind the
-rest, so the flow bypasses, one at a time, the delay buffer nearest the latest flop whose removal keeps every
-flop below it at or after the earliest flop of the tree, until the latest flop is at 335 ps on placement
-estimates. A bypass that would leave its loads above 50 ps of slew, because the buffer above lies far from
-them, is undone, and the delay buffer is fed from one level higher instead, so that it skips the buffer in
-front of it but still drives its loads from beside them. Leaf nets whose flops all lie more than 70 ps ahead of the latest flop then get a copy of their
-driver in front, in rounds on placement estimates and once more on a trial global route.
+The tree as built differs from that plan. Each clock gate is the last level of its branch. Before the tree
+builder runs, the flops behind each gate (a gate is an ``ICGx*`` cell of the ``itp_clock_gate`` wrapper) are
+split into leaf clusters of at most 16 flops and 30 um of width plus height, each cut at the median along
+the longer side, and every cluster gets a copy of the gate at its centre, with the gate's clock, enable and
+test enable, that drives its flops directly: the 223 gates of the netlist become 572 (trial gc_c). The
+tree builder then builds only the trees of the two clock ports, from SLVT buffers (x4 to x12), with the
+gates and the ungated flops as its sinks and the macro clock pins taken off. It puts the gates on a tree of
+their own, as it does macros, clusters them four to a leaf buffer, and balances that tree against the
+ungated register tree with delay buffers. The flow then adds a BUFx16f root buffer at the ``clk`` pin and
+sizes the gates for 40 ps of output slew at SS, one size a round for every gate over the limit, with the
+parasitics estimated again between rounds, since a swapped cell drops the estimate of its nets.
+
+Before this, the builder built a tree of its own behind each gate. Its first buffer stood beside the gate and
+its next buffers beside that one, so that the nets between them lay above the last buffer level and were a
+few microns long, and the detailed router ran them straight on M2 to M5: 60.8 um of base-10's 91.6 um of
+clock wire off M6 and M7. The gates of the history buffer, with eight flops each, had three buffers behind
+them. Those nets are gone, and so are the trim buffers that the flow put in front of early leaf nets, since
+each stood beside its driver. On the nets that remain above the last level (a net whose loads are all
+buffers or clock gates), the buffers of any net whose pins span less than 15 um move apart. A chain is the
+run of buffers that each feed only the next, from the cell that feeds the first (the anchor) to the loads of
+the last. A chain of one buffer stands 20 um from its loads toward the anchor, or 20 um from the anchor when
+that is the ``clk`` port or a clock gate, so that the root buffer stands 20 um from the pin. Where the
+anchor lies too close for that, the buffer stands 20 um out sideways from the anchor, toward the core's
+middle, so that both its nets are at least 20 um long. A chain of several buffers, such as the builder's
+delay buffers, keeps the path on which the builder laid it and is spread evenly along it, since in trial
+gc_d such a chain set out sideways went past the core's edge and took the latest flop from 304 to 455 ps.
+Clock gates and macro buffers stay in place, and no buffer leaves the core. This runs before the macros are
+fed, and again after their delay buffers are placed and on the trial global route. On the placement of
+base-10 it left 7 of 180 nets above the last level with pins less than 15 um apart, where the previous
+tree had 475 of 584 (trial gc_d).
+
+The delay buffers of the builder are bypassed, one at a time, where the latest flop lies behind them, as
+long as every flop below stays at or after the earliest flop of the tree, until the latest flop is at
+335 ps on placement estimates. A bypass that would leave its loads above 50 ps of slew is undone, and the
+delay buffer is fed from one level higher instead.
 
 The builder also gathers scattered flops of the ungated tree into leaf nets up to 90 um across, and a leaf
 driver at one end of such a net gave up to 88 ps of flop clock slew at SS, where sign-off allows 60 ps at TT
 (about 62 ps at SS). Every leaf net with a flop above 50 ps at SS therefore gives its slow flops a copy of its
-driver at their centre, fed from the same net so that the level count stays. This runs before the bypass, after
-the macro feeds, and on the trial global route, which is then run again, because the route estimate read the
-slowest leaves up to 10 ps slower than the placement estimate.
+driver at their centre, fed from the same net so that the level count stays: a copy of the buffer, or of the
+gate with its enables. A gate whose flops are all slow already stands at their centre, so its far half gets
+the copy. This runs before the bypass, after the macro feeds, and on the trial global route, which is then
+run again, because the route estimate read the slowest leaves up to 10 ps slower than the placement estimate.
 
 The trial global route reads the tree 13 to 18 ps later than it routes, and it is the last point before
 routing where the leaf wires are timed on their layers. There the drivers of the latest leaf nets go up one
 size together, toward 356 ps, and the step is undone if the latest flop moves out or the skew passes 75 ps,
-because a larger buffer loads the net above it. Each of those drivers and each buffer above the latest flop
-is then tried alone. In run base-9 this took the trial route from 364.6 to 358.6 ps and its skew from 79 to
-73 ps, and the tree routed at 348 ps.
+because a larger buffer loads the net above it. Each of those drivers and each buffer or gate above the
+latest flop is then tried alone. In run base-9 this took the trial route from 364.6 to 358.6 ps and its skew
+from 79 to 73 ps, and the tree routed at 348 ps. Each trial size is timed on a fresh estimate of the trial
+route, because the swap drops its nets' parasitics: without that, trials that were each undone read the
+latest flop of trial gc_c down from 331 to 235 ps.
 
 The port registers are the 411 flops that capture the core's inputs and the 192 that drive ``pred_*``. After
-the upsizing on the trial route, each buffer above a port flop more than 15 ps after the mean goes up one size
-alone, the leaf driver first, and the step stays only if the latest port flop comes in, no port flop goes more
-than 37 ps early, and neither the latest flop nor the skew passes 356 ps and 75 ps or its value before. Each
-ECO round repeats the step on the extracted parasitics with a window of 37 ps. The latest port flops are valid
-flags of the ungated register tree, on leaf copies below one BUFx8 that feeds 13 buffers, and in base-9 and
-base-10 they routed 25 to 34 ps later against the mean than the trial route had them. In base-10 the tree
-stage upsized one buffer of the history clock (+15.9 to +8.3 ps on the trial route), and the first ECO round
-upsized that BUFx8, which took the latest port flop from +42.6 to +30.2 ps at SS; it routed at +27 ps.
+the upsizing on the trial route, each buffer or gate above a port flop more than 15 ps after the mean goes up
+one size alone, the leaf driver first, and the step stays only if the latest port flop comes in, no port flop
+goes more than 37 ps early, and neither the latest flop nor the skew passes 356 ps and 75 ps or its value
+before. Each ECO round repeats the step on the extracted parasitics with a window of 37 ps; parasitics read
+from SPEF stay through a swap. In base-9 and base-10 the latest port flops were valid flags of the ungated
+register tree and routed 25 to 34 ps later against the mean than the trial route had them. In trial gc_a,
+with the gates as the last level, the latest port flop lay +46.5 ps after the mean on the trial route, behind
+a leaf copy of the ungated tree, and its upsize took it to +11.4 ps.
 
 Each macro gets a BUFx12f in front of its pin edge, because its two clock pins load 50 fF. The buffer is fed
 from the tap of the ungated tree that lands the macro closest to 25 ps ahead of the mean flop arrival at SS,
 and to the same share of the mean at FF (about 15 ps). An advance within 8 ps of either end of the 0 to 40 ps
 window counts as a miss (5 ps at FF), because routing moved single macros by up to 20 ps against their
-placement estimate. Every trial connection of a macro outside that window is timed on fresh parasitics, and a
-macro that no tap lands late enough gets a BUFx4 in front of its buffer. Clock nets above the leaves are
+placement estimate. On fresh parasitics, every macro outside that window tries the three taps whose arrival,
+plus its buffer's delay on its present tap, lands it best (each trial costs a full estimate, and eight
+trials a macro took 20 minutes in trial gc_a). In that pass a miss at the early end counts a tenth of one
+at the late end, because the leaf taps of the gate tree land a macro a few picoseconds early or late and the
+taps one level up about 38 ps early, and only the early miss can be mended. A macro still within the guard
+of the early end then tries a BUFx4, a BUFx6f and a BUFx12f in front of its buffer, each where the spread
+places it, and keeps the one that lands it nearest the targets, guards counted by how far they are passed,
+if any does better than none. Clock nets above the last level are
 routed on M6 and M7, and signals on M2 to M5, because the router left parts of the trunk on M4 and M5 where
 signals shared M6 and M7.
 
@@ -657,7 +691,7 @@ The planned trunk and H-tree were built once on the same placement for compariso
 was 41 ps shorter than the builder's tree as first built (305 against 346 ps at SS), but after the bypass the
 builder's tree is at 334 ps with 52 ps of skew at SS and 36 ps at FF, which the H-tree, 69 and 47 ps, does not
 reach, because the builder balances none of the nets below an own tree against each other. The flow keeps
-the builder's tree.
+the builder's tree. That comparison predates the gates as the last level.
 
 Hold repair
 ^^^^^^^^^^^
@@ -678,7 +712,8 @@ because in base-7 the routed nets of resized cells came out 0.7 to 2.7 ps from t
 
 On the placement of the trials, this strategy needs 1,690 hold buffers (172.5 um2) where BUFx2 at a 20 ps
 margin needed 6,580 (479.7 um2). Most of them sit on scan links (926) and core port paths (571). The closing runs base-9 and base-10 have 1,498 (150.1 um2): 693 on scan links, 546 on
-core port paths, 256 elsewhere and 3 at macro inputs. The macro
+core port paths, 256 elsewhere and 3 at macro inputs. With the clock gates as the last level, base-12 has
+1,721 (172.6 um2): 712, 682, 324 and 3. The macro
 inputs need almost none, because the macro clock advance covers most of their 50 ps hold time.
 
 Power grid and yield rules

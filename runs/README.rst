@@ -357,3 +357,40 @@ run that changed the design or the flow.
      - 4,363.5
      - 166.10 x 110.70
      - `base-10 <base-10.rst>`_
+   * - rep_a, rep_b
+     - commit 677cfa4, make cts and global route in two clones
+     - global route; every stage database equal but for the clone's name
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+     - 166.10 x 110.70
+     - `base-12 <base-12.rst>`_
+   * - gc_a to gc_d
+     - clock gates as the last level, on base-10's placement and on the pair's
+     - clock tree stage (gc_a also global route)
+     - +10.8 (gc_a, global route)
+     -
+     -
+     - 0 (gc_a)
+     -
+     -
+     -
+     - 166.10 x 110.70
+     - `base-12 <base-12.rst>`_
+   * - base-12, base-13
+     - commit ab41838, clean make signoff in two clones side by side
+     - routed, two ECO rounds, views; each signed off once base-12's views were committed (commit 7117f6e)
+     - -6.7 (base), +12.4 (eco)
+     - -0.007 (base), 0 (eco)
+     - -0.7 (base), +4.4 (eco, FF)
+     - 0
+     - 0 router markers
+     - 36,202
+     - 4,343.4
+     - 166.10 x 110.70
+     - `base-12 <base-12.rst>`_
+

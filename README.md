@@ -8,53 +8,62 @@ tagged tables, a tagless base table, a 32-entry region table and a 32-slot check
 
 <img src="doc/images/routed_small.png" alt="Routed tarvos_itp" width="360">
 
-The picture shows the GDS of run base-10 (`make signoff` from a clean checkout of commit fca0a98, variant
+The picture shows the GDS of run base-12 (`make signoff` from a clean checkout of commit ab41838, variant
 `eco`), drawn by scripts/layout_picture.py: the five checkpoint macros on the west edge, the 16 table macros in two
 rows of four tables facing their channels, and the centre band between the rows. The placed view is in
 doc/images/placed.png.
 
 ## Status
 
-`make signoff` ran end to end from a clean checkout of commit fca0a98 (run base-10,
-[runs/base-10.rst](runs/base-10.rst)) with no stage run by hand. Its own sign-off run failed one check, `rebuilt`,
-because the committed timing models were base-9's. With base-10's models committed (commit 98ca709), `signoff run
---record` on the same build gives **SIGNOFF PASS** (29 checks). A second clean run of commit 98ca709 (base-11)
-closed on the same terms (setup +13.7 ps, hold +3.9 ps, latest port flop +27 ps) but failed `rebuilt` against
-base-10's models, because its detailed route did not repeat base-10's, so a clean `make signoff` gave SIGNOFF PASS
-by itself only when its route repeated the run whose views are committed. The two runs first part at the end of
-global placement, where the scan stitch removed its tie nets in the order of their database handles, whose text
-holds addresses; the latest commit removes them by name, and no clean run has been made of it yet. In both runs
-every project check passes but one, which stands in signoff/pending: 91.6 um (97.0 um in base-11) of clock wire
-above the last buffer level lies off M6 and M7, two thirds of it on nets between cells that stand side by side, in
-runs of a few microns on M2 to M5. The block therefore does not yet meet every target of the requirements. Release
-1.0 (commit d3d6d18, [runs/release-1.0.rst](runs/release-1.0.rst)) was base-9, which also missed the port register
-window by 0.8 ps. The figures below are from base-10; [runs/README.rst](runs/README.rst) lists the runs.
+Release 1.1 is the pair of clean runs base-12 and base-13 ([runs/base-12.rst](runs/base-12.rst)): `make signoff`
+from fresh clones of commit ab41838 at two paths, side by side at 8 threads, with no stage run by hand. Their
+databases are equal at every stage but for the clone's folder name, which the database keeps in its file paths
+(the GDS and SPEF files differ only in their time stamps), and so are their views. Base-12's views are
+committed under `views/` (commit 7117f6e), and with them `signoff run --record` on base-12's build gives
+**SIGNOFF PASS** (28 checks) and `signoff run --release` on base-13's build gives **SIGNOFF PASS**
+([runs/release-1.1.rst](runs/release-1.1.rst)). So a clean checkout of the release signs off by itself.
 
-| Target | Limit | base-10, `eco` (the signed-off variant) | base-10, `base` (before the ECO) |
-|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (with its own models committed) | not run |
-| Routed setup WNS, `func` at SS | >= 0 | +11.3 ps | -9.4 ps |
-| Routed hold WNS, `func` and `shift` at FF | >= 0 | +3.4 ps | -0.5 ps |
-| Insertion delay at SS / FF | 350 ps | 347.8 / 215.8 ps | 350 / 225 ps |
-| Flop clock skew at SS / FF | 80 ps | 76.0 / 46.4 ps | 79 / 56 ps |
-| Port registers from the mean at SS / FF | 40 ps | -31.9 to +27 / at most +24.1 ps | -32 to +42 / -20 to +30 ps |
-| Macro clock advance at SS / FF | 0 to 40 ps early | 8.8 to 36.4 / 4.8 to 19.4 ps | 9 to 37 / 5 to 20 ps |
-| Clock pin slew at TT | 60 ps | 41.2 ps, no leaf split after routing | |
-| Data slew at SS | 0.32 ns | passes | |
-| Utilization, routed | 52% +- 1 | 51.81% | |
-| Aspect ratio, SLVT share | 1.5:1, 25% | 166.10 x 110.70 um core (1.5005), 8.6% | |
-| Clock wire above the last buffer off M6/M7 | 0 | 91.6 um (open) | |
-| Wire on reserved M6/M7 tracks, padding, pin edges, scan shift of 8 chains | pass | pass | |
-| Die | at most 19,850 um2 | 18,990 um2 (168.26 x 112.86 um) | same |
-| Hold buffers | | 1,498 (150.1 um2) and 4 ECO delay cells | 1,498 (150.1 um2), 6,790 in base-5 |
-| Bench runs against the model, RTL and both netlists | all pass | 12 of 12, gatesim 24 of 24 | |
-| Mutants caught, all / control | 85% / 70% | 30 of 30 (one more shown equivalent) / 19 of 20 | |
-| Other sign-off checks | pass | all pass: coverage, equiv, crossings, electrical, clocks (pin slew 41.2 ps at TT), power (147.9 mW), IR (1.10%), DRC, LVS, routing, rebuilt views and the rest | |
-| Time, 8 threads | | 45 min synthesis to route, two ECO rounds 25 min, views 6 min, sign-off 16 min | |
+Each clock gate is now the last level of its branch: the flow copies the gate for each leaf cluster of its
+flops before the tree builder runs, and no buffer stands behind a gate. That removed the nets between cells
+standing side by side that held most of base-10's clock wire off M6 and M7, cut the clock cells from 1,462 to
+811, and brought the insertion delay from 347.8 to 304.6 ps and the skew from 76.0 to 54.1 ps at SS. Two
+targets of the requirements and the specification are still missed, and stand in signoff/pending: 68.8 um of
+clock wire above the last buffer level lies off M6 and M7 (91.6 um in base-10), nearly all of it in via-stack
+jogs within 2.5 um of a clock pin, and one macro clock, `history.ring[3]`, lands 1.9 ps after the flop mean at
+SS and 5.2 ps after it at FF, where 0 to 40 ps early is required. The block therefore does not yet meet
+every target.
 
-The `eco` column comes from `signoff run --record` (runs/signoff.csv) and the project's checks of run base-10,
-the `base` column from the flow's final report on the extracted parasitics. runs/base-10.rst holds the report
-lines and the worst paths are in runs/base-10-paths.txt.
+The figures below are from base-12; [runs/README.rst](runs/README.rst) lists the runs. Release 1.0 (commit
+d3d6d18, [runs/release-1.0.rst](runs/release-1.0.rst)) was base-9.
+
+| Target | Limit | base-12, `eco` (the signed-off variant) | base-12, `base` (before the ECO) | base-10, `eco` |
+|---|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (with its own views committed; base-13's build passes `--release`) | not run | SIGNOFF PASS |
+| Routed setup WNS, `func` at SS | >= 0 | +12.4 ps | -6.7 ps | +11.3 ps |
+| Routed hold WNS, `func` and `shift` at FF | >= 0 | +4.4 ps | -0.7 ps | +3.4 ps |
+| Insertion delay at SS / FF | 350 ps | 304.6 / 189.0 ps | 305 / 189 ps | 347.8 / 215.8 ps |
+| Flop clock skew at SS / FF | 80 ps | 54.1 / 36.3 ps | 54 / 36 ps | 76.0 / 46.4 ps |
+| Port registers from the mean at SS / FF | 40 ps | -28.9 to +17 / at most -19.3 ps | -29 to +17 / -19 to +12 ps | -31.9 to +27 / +24.1 ps |
+| Macro clock advance at SS / FF | 0 to 40 ps early | -1.9 to 20.3 / -5.2 to 10.9 ps (open) | -2 to 20 / -5 to 11 ps | 8.8 to 36.4 / 4.8 to 19.4 ps |
+| Clock pin slew at TT | 60 ps | 35.6 ps | | 41.2 ps |
+| Data slew at SS | 0.32 ns | passes | | passes |
+| Utilization, routed | 52% +- 1 | 51.70% | | 51.81% |
+| Aspect ratio, SLVT share | 1.5:1, 25% | 166.10 x 110.70 um core (1.5005), 6.0% | | 1.5005, 8.6% |
+| Clock wire above the last buffer off M6/M7 | 0 | 68.8 um (open) | 68.8 um | 91.6 um |
+| Wire on reserved M6/M7 tracks, padding, pin edges, scan shift of 8 chains | pass | pass | | pass |
+| Die | at most 19,850 um2 | 18,990 um2 (168.26 x 112.86 um) | same | same |
+| Clock cells: gates, buffers, dummy loads | | 579, 220, 12 (213.6 um2) | | 223, 1,075, 164 (261.9 um2) |
+| Hold buffers | | 1,721 (172.6 um2) and 2 ECO delay cells | 1,721 | 1,498 (150.1 um2) and 4 |
+| Power on the workload at TT, total and clock | | 147.7 mW, 3.47 mW | | 147.9 mW, 3.67 mW |
+| Bench runs against the model, RTL and both netlists | all pass | bench 16 of 16 items, gatesim 24 of 24 | | all pass |
+| Mutants caught, all / control | 85% / 70% | 100% / 95% (the one control survivor is equivalent by inspection) | | same |
+| Other sign-off checks | pass | all pass: coverage, equiv, rtl, crossings, electrical, clocks, IR (1.10%), DRC, LVS, routing, rebuilt views and the rest | | all pass |
+| Time, 8 threads, two runs side by side | | 1 h 53 min for `make signoff`: 54 min to the routed base variant (16 in the clock tree stage), 33 min for two ECO rounds, views, sign-off and checks 26 min | | about 2 h alone |
+
+The `eco` column comes from `signoff run --record` (runs/signoff.csv) and the project's checks of run base-12, the
+`base` column from the flow's final report on the extracted parasitics. runs/base-12.rst holds the report lines,
+the worst paths are in runs/base-12-paths.txt, and the layer report of the `eco` variant in
+runs/base-12-layers.txt.
 
 ### RTL freeze
 
@@ -64,23 +73,19 @@ port's synchronizer (doc/design_review.rst, DR-14); its commit gives the reason.
 
 ### Open
 
-- Clock wire above the last buffer level off M6/M7: 91.6 um in base-10 (97.7 um in base-9, 328 um in base-5),
-  on 65 of 510 nets, at most 4.8 um on one net. 60.8 um lie on 35 nets whose pins are within 6 um of each
-  other: from the first buffer below a clock gate to the two buffers beside it, from a clock gate to that
-  buffer, and from `clk` to the root buffer. The global route gives these nets M6/M7 guides with via stacks
-  at the pins, and the detailed router runs straight between the pins on M2 to M5; a route held to M6 and M7
-  cannot reach the M1 pins (DRT-0255). Listed in signoff/pending. Removing it would need a tree without
-  neighbouring buffers on its gated nets.
-- Sign-off's own checks all pass on base-10's build. On base-11's build all pass but `rebuilt`: its
-  databases differ from base-10's from global placement on (equal DEFs), its detailed route differs, and the
-  models moved by more than sign-off's tolerance. The scan stitch removed its eight tie nets in the order of
-  their handles' text, which holds addresses; four repeats of that step matched base-11 and not base-10, and
-  removing the nets in another order changed the database in the same way (runs/base-10.rst). The nets now
-  go by name. No clean run of that commit has been made, so it is not shown that two clean runs now repeat
-  each other, and until then the committed views match only the run that made them.
+- Clock wire above the last buffer level off M6/M7 (signoff/pending): 68.8 um in base-12, against 91.6 um in
+  base-10 (115.5 um counted as now, with nets into clock gates above the last level). The nets between cells
+  side by side behind the clock gates are gone. What is left lies on 59 nets, about 1 um each, and 61.0 um of
+  it within 2.5 um of a clock pin: via-stack jogs on M2 to M5 just past the 1 um that the check counts as pin
+  access (runs/base-12-trunk.txt). 6.5 um lie on a delay chain of the tree builder in the `cfg_clk` tree
+  whose pins are under 4 um apart. Held wires routed on M6/M7 before the detailed route were not tried.
+- Macro clock advance (signoff/pending): `history.ring[3].bank.macro` lands 1.9 ps after the flop mean at SS
+  and 5.2 ps after at FF. The macro feed should also look one level up from the nearest leaf taps, so that a
+  delay buffer can bring the macro back into its window (runs/base-12.rst).
+- The ECO's clock steps run on the routed tree, and none of them feeds a macro from another tap.
 - The own trunk and H-tree were built once for comparison and are not used (runs/trials-6.rst).
-- The scan chains are stitched by placement; restitching them by clock branch would remove most of the 693
-  scan hold buffers.
+- The scan chains are stitched by placement; restitching them by clock branch would remove most of the 712
+  scan hold buffers. The hold buffers grew from 1,498 to 1,721 with the new tree, and the cause was not traced.
 - The ECO's detailed route keeps the wires of every net it does not change (14 of 32,769 nets differed in
   base-7, all on resized cells), so the held-wire route that was studied is not used.
 - One mutant survives: bit 1 of the port's check counter stuck at 1 counts 0, 3, 2 instead of 0, 1, 2 and
@@ -91,8 +96,7 @@ port's synchronizer (doc/design_review.rst, DR-14); its commit gives the reason.
 - itp_base and itp_table share about 65 lines (duplicates tool), left as they are after the freeze.
 - The views scripts repeat small pieces of the other check scripts, such as the corner choice and the result
   lines (duplicates tool).
-- flow/clock_tune.tcl walks the buffers above a clock pin in two places, the latest-flop upsizing and the
-  port register step (duplicates tool); it was left so, because the clean runs ran that code as it is.
+- flow/clock_gates.tcl finds a cluster's centre the way flow/htree.tcl does (duplicates tool).
 
 ## Table count
 
@@ -105,6 +109,19 @@ The tagged-table count was set by synthesizing N = 6, 7 and 8 ([runs/table-count
 
 No count reaches 48,000. Eight tables come about 900 cells nearer, but they need 24 macros and a ninth table
 outside the two rows of four. Seven tables keep the 21 macros and the floorplan of the plan, so N = 7 is built.
+
+## Building from a fresh clone
+
+1. `git clone` the repository and `cd` into it. The tools listed below must be installed; nothing else is
+   fetched.
+2. `make test` checks the function.
+3. `make signoff` builds the block from the RTL to the hand-off views and judges it: synthesis, floorplan,
+   placement, clock tree, routing, two ECO rounds, `make views`, `signoff run --record` and the project's
+   checks. It takes about two hours at 8 threads and writes only under `build/`. Its last lines are
+   sign-off's verdict and `project-checks: all 7 checks passed`, or the checks that failed; at this release
+   `check-clocks-slow`, `check-clocks-fast` and `check-layers` fail on the two rows of signoff/pending, so
+   the target ends with an error.
+4. `signoff run signoff/tarvos_itp.toml --release` on that build is the release bar.
 
 ## Using the repository
 
@@ -120,7 +137,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog 13 and P
 | `make signoff` | the flow to GDS, two timing ECO rounds (`eco_1`, then the `eco` variant), `make views`, the whole `signoff run --record`, and the project's checks (`make project-checks`) |
 | `make -f flow/flow.mk eco ECO_FROM=base FLOW_VARIANT=eco_1` | one timing and slew ECO round on a routed variant into a new one (runs/base-6.rst, runs/base-7.rst) |
 | `make -f flow/flow.mk htree-trial` | the own trunk and H-tree on the base placement, for comparison with the flow's tree (runs/trials-6.rst) |
-| `python3 scripts/worst_paths.py RUN build/signoff/final func/SS/setup.rpt func/FF/hold.rpt shift/FF/hold.rpt` | the path with the least slack from each of sign-off's timing reports, as in runs/base-10-paths.txt |
+| `python3 scripts/worst_paths.py RUN build/signoff/final func/SS/setup.rpt func/FF/hold.rpt shift/FF/hold.rpt` | the path with the least slack from each of sign-off's timing reports, as in runs/base-12-paths.txt |
+| `make -f scripts/checks.mk check-layers LAYER_REPORT_NETS=FILE` | the clock and reserved-track layer report, with the clock wire off M6/M7 listed by net in FILE |
 | `make views` | the hand-off views of the routed block in `build/views/` and their checks (doc/integration.rst); the LEF and the slow and fast models are committed in `views/` |
 
 `.ci/run` runs `make test` and `make ci-flow`.
