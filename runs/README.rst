@@ -393,4 +393,15 @@ run that changed the design or the flow.
      - 4,343.4
      - 166.10 x 110.70
      - `base-12 <base-12.rst>`_
-
+   * - release-1.1
+     - base-13's build at commit 0bf1c33
+     - signoff run --release: SIGNOFF PASS
+     - +12.4
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0 router markers
+     - 36,202
+     - 4,343.4
+     - 166.10 x 110.70
+     - `release-1.1 <release-1.1.rst>`_

@@ -122,7 +122,7 @@ fast models were committed (commit 7117f6e), and:
   clone, where ``../shared/lock`` is absent, so ``lock`` is not applicable): SIGNOFF PASS, 28 checks. It wrote
   runs/signoff.csv (commit 0bf1c33).
 - ``signoff run signoff/tarvos_itp.toml --release -j 8 --out build/signoff/release`` in the project's folder
-  on base-13's build: see runs/release-1.1.rst. A first try before the record was committed failed
+  on base-13's build: SIGNOFF PASS, 30 checks (runs/release-1.1.rst). A first try before the record was committed failed
   ``record`` alone, on base-10's recorded endpoint counts (24,922 timed endpoints against 24,210).
 
 Figures of base-12

@@ -21,7 +21,9 @@ databases are equal at every stage but for the clone's folder name, which the da
 (the GDS and SPEF files differ only in their time stamps), and so are their views. Base-12's views are
 committed under `views/` (commit 7117f6e), and with them `signoff run --record` on base-12's build gives
 **SIGNOFF PASS** (28 checks) and `signoff run --release` on base-13's build gives **SIGNOFF PASS**
-([runs/release-1.1.rst](runs/release-1.1.rst)). So a clean checkout of the release signs off by itself.
+([runs/release-1.1.rst](runs/release-1.1.rst)). So a clean checkout of the release signs off by itself. The
+pair followed steps 1 and 3 of "Building from a fresh clone" below (with `build/` linked to an empty folder
+elsewhere, the one step not in it), the release check is step 4, and CI runs step 2 on every landing.
 
 Each clock gate is now the last level of its branch: the flow copies the gate for each leaf cluster of its
 flops before the tree builder runs, and no buffer stands behind a gate. That removed the nets between cells
