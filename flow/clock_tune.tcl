@@ -114,42 +114,78 @@ proc trim_early_leaves {window rounds refresh} {
 
 # List the buffer outputs of the ungated register tree with their arrivals
 # Walk from the clk port through buffers only, so that no macro lands behind
-# a clock gate. Macro and trim buffers are not taps.
+# a clock gate. Macro and trim buffers are not taps. Each tap carries its
+# level, the count of buffers from the clk port to it.
 proc ungated_taps {} {
   set block [ord::get_db_block]
   set free_nets {}
-  set pending [list [[$block findBTerm clk] getNet]]
+  set pending [list [list [[$block findBTerm clk] getNet] 0]]
   while {[llength $pending]} {
-    set pending [lassign $pending net]
-    lappend free_nets $net
+    set pending [lassign $pending entry]
+    lassign $entry net level
+    lappend free_nets $entry
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]
           && ![string match clock_macro_* [$inst getName]]} {
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
+          lappend pending [list [$output getNet] [expr {$level + 1}]]
         }
       }
     }
   }
   set taps {}
-  foreach net [lrange $free_nets 2 end] {
+  foreach entry [lrange $free_nets 2 end] {
+    lassign $entry net level
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set pin [get_pins [[$iterm getInst] getName]/Y]
         lassign [$iterm getAvgXY] ok x y
-        lappend taps [list $net $x $y [dict get [clock_pin_arrivals $pin] [get_full_name $pin] slow]]
+        lappend taps [list $net $x $y [dict get [clock_pin_arrivals $pin] [get_full_name $pin] slow] $level]
       }
     }
   }
   return $taps
 }
 
+# Choose the taps to try for a macro
+# The nearest taps in the time window, and the nearest few of each level of
+# the tree. With the clock gates as the last level, the nearest taps are leaf
+# buffers that land a macro a few picoseconds early or late, and the taps one
+# level up, which land it about 38 ps early and which a delay buffer mends,
+# lay beyond the eight nearest for history.ring[3].bank.macro in base-12.
+proc macro_tap_candidates {taps mx my mean nearest per_level} {
+  set ranked {}
+  foreach tap $taps {
+    lassign $tap net x y time level
+    if {$time > $mean - 100 && $time < $mean - 15} {
+      lappend ranked [list [expr {abs($x - $mx) + abs($y - $my)}] $net $time $level]
+    }
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set candidates [lrange $ranked 0 [expr {$nearest - 1}]]
+  set chosen [dict create]
+  foreach candidate $candidates {
+    dict set chosen [lindex $candidate 1] 1
+  }
+  set counts [dict create]
+  foreach candidate $ranked {
+    lassign $candidate distance net time level
+    if {[dict exists $chosen $net] || ([dict exists $counts $level] && [dict get $counts $level] >= $per_level)} {
+      continue
+    }
+    dict incr counts $level
+    dict set chosen $net 1
+    lappend candidates $candidate
+  }
+  return $candidates
+}
+
 # Feed each macro buffer from a tap that lands it ahead of the flops
 # A buffer whose input is still open takes the first tap that fits. Of the
-# eight nearest taps, the one that lands the macro closest to the target
-# advance at both corners wins, and an advance within the guard of either end
+# candidate taps, the one that lands the macro closest to the target advance
+# at both corners wins, and an advance within the guard of either end
 # of the 0 to 40 ps window counts as a miss. The fast target and guard scale
 # with the flop mean. A second pass settles the macros that share a tap. With
 # keep_fitting set, a macro that already fits is left on its tap. The refresh
@@ -161,6 +197,9 @@ proc ungated_taps {} {
 # An advance past the guard at the early end costs early_cost instead of 1000,
 # so that the last pass can prefer a tap that lands a macro early, which a
 # delay buffer then mends, to one that lands it late, which nothing mends.
+# The choice names the candidates: the eight nearest taps and the two nearest
+# of each level (nearest), the three of those whose arrival lands the macro
+# best at SS (predicted), or the nearest tap of each level (levels).
 proc macro_advance_error {advances targets guards {early_cost 1000}} {
   set error 0.0
   foreach advance $advances target $targets guard $guards {
@@ -209,7 +248,7 @@ proc macro_advances {pin means} {
   return $advances
 }
 
-proc feed_macro_buffers {target guard {keep_fitting 0} {refresh {}} {early_cost 1000}} {
+proc feed_macro_buffers {target guard {keep_fitting 0} {refresh {}} {early_cost 1000} {choice nearest}} {
   set block [ord::get_db_block]
   set means [flop_means]
   lassign $means mean fast_mean
@@ -247,19 +286,16 @@ proc feed_macro_buffers {target guard {keep_fitting 0} {refresh {}} {early_cost 
         continue
       }
     }
-    set ranked {}
-    foreach tap $taps {
-      lassign $tap net x y time
-      if {$time > $mean - 100 && $time < $mean - 15} {
-        lappend ranked [list [expr {abs($x - $mx) + abs($y - $my)}] $net $time]
-      }
+    if {$choice eq "levels"} {
+      set candidates [macro_tap_candidates $taps $mx $my $mean 0 1]
+    } else {
+      set candidates [macro_tap_candidates $taps $mx $my $mean 8 2]
     }
-    set candidates [lrange [lsort -real -index 0 $ranked] 0 7]
 
     # With fresh parasitics for each trial, try only the three taps whose
     # arrival, plus the buffer's delay on its present tap, lands the macro
     # best at SS. Each trial costs a full estimate.
-    if {$refresh ne "" && $best ne "NULL"} {
+    if {$choice eq "predicted" && $best ne "NULL"} {
       set input_pin [get_pins [$buffer getName]/A]
       set input_time [dict get [clock_pin_arrivals $input_pin] [get_full_name $input_pin] slow]
       set delay [expr {$mean - [lindex $best_advances 0] - $input_time}]
@@ -459,13 +495,42 @@ proc pull_late_branches {target refresh} {
 
 # Delay the macros that still land too early
 # A macro that lands within the guard of the early end, or beyond it, on its
-# best tap gets a delay buffer in front of its macro buffer. Each cell of the
-# list is tried where the spread places it, timed on fresh parasitics, and the
-# one whose advances at both
+# best tap gets a slower macro buffer or a delay buffer in front of it. Each
+# flavour of CLOCK_MACRO_SLOW_CELLS is tried in place of the macro buffer,
+# and each cell of CLOCK_MACRO_DELAY_CELLS in front of it where the spread
+# places it, timed on fresh parasitics; the one whose advances at both
 # corners come nearest the targets, counting the guards as the feed does,
-# stays, if it does better than no buffer. In trial gc_c a BUFx4 moved five
-# macros from about 35 / 18 ps early to 6 to 11 / 0 to 3 ps, past the guard
-# at the other end, so smaller steps are offered too.
+# stays, if it does better than none. In trial gc_c a BUFx4 moved five macros
+# from about 35 / 18 ps early to 6 to 11 / 0 to 3 ps, past the guard at the
+# other end, so smaller steps are offered too. In trial mf2 the smallest
+# delay buffer still took a macro from 36 / 19 to 13 / 3 ps early: a buffer
+# in front costs about 23 ps at SS and 16 at FF, where the advance at FF is
+# about half that at SS. A slower flavour of the macro buffer costs more at
+# SS than at FF, which is the step these macros need.
+proc try_macro_delay {inst kind cell pin means refresh} {
+  set original [$inst getMaster]
+  if {$kind eq "flavour"} {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    eval $refresh
+    set advances [macro_advances $pin $means]
+    $inst swapMaster $original
+    return $advances
+  }
+  lassign [[$inst findITerm A] getAvgXY] ok x y
+  set buffer [add_clock_buffer [[$inst findITerm A] getNet] $cell \
+    [expr {[ord::dbu_to_microns $x] - 1.0}] [ord::dbu_to_microns $y] [$inst getName]_delay [list [$inst findITerm A]]]
+  spread_short_trunk_nets $::env(CLOCK_TRUNK_MIN_SPAN) $::env(CLOCK_TRUNK_SPACING)
+  eval $refresh
+  set advances [macro_advances $pin $means]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $input
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  return $advances
+}
+
 proc delay_early_macros {target guard refresh} {
   set block [ord::get_db_block]
   set means [flop_means]
@@ -477,6 +542,13 @@ proc delay_early_macros {target guard refresh} {
     if {[regexp {^clock_macro_[0-9]+$} [$inst getName]]} {
       lappend buffers $inst
     }
+  }
+  set options {}
+  foreach cell $::env(CLOCK_MACRO_SLOW_CELLS) {
+    lappend options [list flavour $cell]
+  }
+  foreach cell $::env(CLOCK_MACRO_DELAY_CELLS) {
+    lappend options [list buffer $cell]
   }
   set delayed 0
   foreach inst $buffers {
@@ -491,40 +563,35 @@ proc delay_early_macros {target guard refresh} {
       continue
     }
     set best_error [macro_advance_error [list $slow_advance $fast_advance] $targets $guards]
-    set best_cell ""
+    set best_option ""
     set best_advances [list $slow_advance $fast_advance]
-    lassign [[$inst findITerm A] getAvgXY] ok x y
-    set name [$inst getName]_delay
-    foreach cell $::env(CLOCK_MACRO_DELAY_CELLS) {
-      set buffer [add_clock_buffer [[$inst findITerm A] getNet] $cell \
-        [expr {[ord::dbu_to_microns $x] - 1.0}] [ord::dbu_to_microns $y] $name [list [$inst findITerm A]]]
-      spread_short_trunk_nets $::env(CLOCK_TRUNK_MIN_SPAN) $::env(CLOCK_TRUNK_SPACING)
-      eval $refresh
-      set advances [macro_advances $pin $means]
+    foreach option $options {
+      set advances [try_macro_delay $inst {*}$option $pin $means $refresh]
       set error [macro_advance_error $advances $targets $guards]
       if {$error < $best_error} {
-        lassign [list $error $cell $advances] best_error best_cell best_advances
+        lassign [list $error $option $advances] best_error best_option best_advances
       }
-      set input [[$buffer findITerm A] getNet]
-      set output [[$buffer findITerm Y] getNet]
-      [$inst findITerm A] disconnect
-      [$inst findITerm A] connect $input
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
     }
-    if {$best_cell eq ""} {
+    if {$best_option eq ""} {
       eval $refresh
-      puts [format "Clock tree: %s stays %.0f / %.0f ps early, no delay buffer does better" \
+      puts [format "Clock tree: %s stays %.0f / %.0f ps early, no slower macro buffer or delay buffer does better" \
         [$macro getName] $slow_advance $fast_advance]
       continue
     }
-    add_clock_buffer [[$inst findITerm A] getNet] $best_cell [expr {[ord::dbu_to_microns $x] - 1.0}] \
-      [ord::dbu_to_microns $y] $name [list [$inst findITerm A]]
-    spread_short_trunk_nets $::env(CLOCK_TRUNK_MIN_SPAN) $::env(CLOCK_TRUNK_SPACING)
+    lassign $best_option kind cell
+    if {$kind eq "flavour"} {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+    } else {
+      lassign [[$inst findITerm A] getAvgXY] ok x y
+      add_clock_buffer [[$inst findITerm A] getNet] $cell [expr {[ord::dbu_to_microns $x] - 1.0}] \
+        [ord::dbu_to_microns $y] [$inst getName]_delay [list [$inst findITerm A]]
+      spread_short_trunk_nets $::env(CLOCK_TRUNK_MIN_SPAN) $::env(CLOCK_TRUNK_SPACING)
+    }
     eval $refresh
     incr delayed
-    puts [format "Clock tree: %s delayed by a %s from %.0f / %.0f to %.0f / %.0f ps early" \
-      [$macro getName] $best_cell $slow_advance $fast_advance {*}$best_advances]
+    puts [format "Clock tree: %s delayed by a %s %s from %.0f / %.0f to %.0f / %.0f ps early" \
+      [$macro getName] $cell [expr {$kind eq "flavour" ? "macro buffer" : "in front"}] \
+      $slow_advance $fast_advance {*}$best_advances]
   }
   puts "Clock tree: $delayed macro buffers delayed"
 }

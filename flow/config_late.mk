@@ -30,6 +30,9 @@ export CLOCK_ROOT_CELL ?= BUFx16f_ASAP7_75t_SL
 export CLOCK_MACRO_CELL ?= BUFx12f_ASAP7_75t_SL
 export CLOCK_TRIM_CELL ?= BUFx4_ASAP7_75t_SL
 export CLOCK_MACRO_DELAY_CELLS ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+# Slower flavours of the macro buffer, tried before a delay buffer for a
+# macro that lands too early
+export CLOCK_MACRO_SLOW_CELLS ?= BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R
 
 # Early leaf nets get a trim buffer only in the own H-tree's comparison build
 # (make htree-trial)

@@ -80,12 +80,16 @@ estimate_parasitics -placement
 
 # Feed the macro buffers from the register tree
 # The first passes measure each tap without the wire to the macro buffer.
-# The last one times each trial connection on fresh parasitics and moves only
-# the macros that miss. A macro that no tap lands late enough gets a delay
-# buffer.
+# The later ones time each trial connection on fresh parasitics and move only
+# the macros that miss: first to the taps that the arrivals predict, then to
+# the nearest tap of each level of the tree. In trial mf1 the predicted taps
+# left five macros 4 to 9 ps early at SS and -1 to 4 ps at FF, since the
+# prediction leaves out the wire to the new tap. A macro that no tap lands
+# late enough gets a delay buffer.
 feed_macro_buffers $::env(CLOCK_MACRO_ADVANCE) $::env(CLOCK_MACRO_GUARD)
 estimate_parasitics -placement
-feed_macro_buffers $::env(CLOCK_MACRO_ADVANCE) $::env(CLOCK_MACRO_GUARD) 1 {estimate_parasitics -placement} 100
+feed_macro_buffers $::env(CLOCK_MACRO_ADVANCE) $::env(CLOCK_MACRO_GUARD) 1 {estimate_parasitics -placement} 100 predicted
+feed_macro_buffers $::env(CLOCK_MACRO_ADVANCE) $::env(CLOCK_MACRO_GUARD) 1 {estimate_parasitics -placement} 100 levels
 spread_short_trunk_nets $::env(CLOCK_TRUNK_MIN_SPAN) $::env(CLOCK_TRUNK_SPACING)
 delay_early_macros $::env(CLOCK_MACRO_ADVANCE) $::env(CLOCK_MACRO_GUARD) {estimate_parasitics -placement}
 split_slow_leaves $::env(CLOCK_LEAF_SLEW) 3 {estimate_parasitics -placement}
