@@ -596,6 +596,69 @@ proc delay_early_macros {target guard refresh} {
   puts "Clock tree: $delayed macro buffers delayed"
 }
 
+# Bring the macros back into their window by the macro buffers' flavour
+# For the ECO on the routed tree, whose parasitics stay through a swap. A
+# flavour swap keeps the cell's footprint and so every wire. Each macro that
+# lands within the guard of either end of the 0 to 40 ps window at SS or FF
+# tries each cell of the list in place of its macro buffer, and keeps the one
+# that lands it nearest the targets, if any does better. In base-15 the port
+# register step of the trial global route sped up the register tree above
+# the macro taps, and took the earliest macro from 35 to 45 ps early.
+proc settle_macro_flavours {target guard cells} {
+  set block [ord::get_db_block]
+  set means [flop_means]
+  set scale [expr {[lindex $means 1] / [lindex $means 0]}]
+  set targets [list $target [expr {$target * $scale}]]
+  set guards [list $guard [expr {$guard * $scale}]]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_macro_[0-9]+$} [$inst getName]]} {
+      lappend buffers [list [$inst getName] $inst]
+    }
+  }
+  set swapped 0
+  foreach pair [lsort -index 0 -dictionary $buffers] {
+    set inst [lindex $pair 1]
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro [$iterm getInst]
+      }
+    }
+    set pin [get_pins [$macro getName]/rclk]
+    set start [macro_advances $pin $means]
+    set best_error [macro_advance_error $start $targets $guards]
+    if {$best_error < 1000} {
+      continue
+    }
+    set original [$inst getMaster]
+    set best $original
+    set best_advances $start
+    foreach cell $cells {
+      set master [[ord::get_db] findMaster $cell]
+      if {$master eq "NULL"} {
+        error "settle_macro_flavours: no master $cell"
+      }
+      if {$master eq $original} {
+        continue
+      }
+      $inst swapMaster $master
+      set advances [macro_advances $pin $means]
+      set error [macro_advance_error $advances $targets $guards]
+      if {$error < $best_error} {
+        lassign [list $error $master $advances] best_error best best_advances
+      }
+    }
+    $inst swapMaster $best
+    if {$best ne $original} {
+      incr swapped
+    }
+    puts [format "Clock macro: %s %s -> %s, %.1f / %.1f to %.1f / %.1f ps early" [$macro getName] \
+      [$original getName] [$best getName] {*}$start {*}$best_advances]
+  }
+  puts "Clock macro: $swapped macro buffers swapped"
+  return $swapped
+}
+
 # Find the flop clock pins over a slew limit at SS, by leaf net
 # Returns the worst slew and a dictionary from net to its slow pins.
 proc slow_leaf_loads {limit} {
@@ -1219,4 +1282,90 @@ proc spread_short_trunk_nets {min_span spacing} {
   }
   puts "Clock spread: $moved buffers moved apart from their loads, $spurs chains set out sideways"
   return $moved
+}
+
+# Keep the loads of each net above the last level apart
+# The detailed router joins two loads of a net that stand within about 2 um
+# straight on M2 to M5, off the M6/M7 guide between them (base-14, the base
+# variant: 34.5 of 68.8 um of trunk wire off M6 and M7 ran from one load's
+# clock pin to another's, most of them clock gate copies of two gates whose
+# flop clusters meet). Taking the loads in the order of their names, a load
+# whose clock pin lies within gap um (width plus height) of the driver's pin
+# or of a load already placed moves away from it along the axis on which they
+# lie farther apart, until the gap is met, and the other way where that would
+# leave the core. Returns the number of cells moved.
+proc separate_trunk_loads {gap} {
+  set gap [ord::microns_to_dbu $gap]
+  set moved 0
+  foreach entry [trunk_nets] {
+    lassign $entry net driver loads
+    set placed [list [terminal_xy $driver]]
+    set named {}
+    foreach iterm $loads {
+      lappend named [list [[$iterm getInst] getName] $iterm]
+    }
+    foreach pair [lsort -index 0 $named] {
+      set iterm [lindex $pair 1]
+      lassign [terminal_xy $iterm] x y
+      set nearest ""
+      foreach point $placed {
+        lassign $point px py
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$distance < $gap && ($nearest eq "" || $distance < [lindex $nearest 0])} {
+          set nearest [list $distance $px $py]
+        }
+      }
+      if {$nearest ne ""} {
+        lassign $nearest distance px py
+        set step [expr {$gap - $distance}]
+        if {abs($x - $px) >= abs($y - $py)} {
+          set sign [expr {$x >= $px ? 1 : -1}]
+          set target [list [expr {$x + $sign * $step}] $y]
+          if {[inside_core $target] ne $target} {
+            set target [list [expr {$px - $sign * ($gap - abs($y - $py))}] $y]
+          }
+        } else {
+          set sign [expr {$y >= $py ? 1 : -1}]
+          set target [list $x [expr {$y + $sign * $step}]]
+          if {[inside_core $target] ne $target} {
+            set target [list $x [expr {$py - $sign * ($gap - abs($x - $px))}]]
+          }
+        }
+        lassign [inside_core $target] tx ty
+        set inst [$iterm getInst]
+        lassign [terminal_xy $iterm] ix iy
+        lassign [terminal_xy [$inst getFirstOutput]] ox oy
+        move_clock_cell $inst [expr {$tx + $ox - $ix}] [expr {$ty + $oy - $iy}]
+        lassign [list $tx $ty] x y
+        incr moved
+      }
+      lappend placed [list $x $y]
+    }
+  }
+  puts "Clock spread: $moved loads of nets above the last level moved apart from each other"
+  return $moved
+}
+
+# Count the pairs of loads of nets above the last level that stand within
+# gap um of each other or of their driver
+proc close_trunk_loads {gap} {
+  set gap [ord::microns_to_dbu $gap]
+  set close 0
+  foreach entry [trunk_nets] {
+    lassign $entry net driver loads
+    set points [list [terminal_xy $driver]]
+    foreach iterm $loads {
+      lappend points [terminal_xy $iterm]
+    }
+    for {set i 1} {$i < [llength $points]} {incr i} {
+      lassign [lindex $points $i] x y
+      for {set j 0} {$j < $i} {incr j} {
+        lassign [lindex $points $j] px py
+        if {abs($x - $px) + abs($y - $py) < $gap} {
+          incr close
+        }
+      }
+    }
+  }
+  return $close
 }

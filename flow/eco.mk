@@ -25,6 +25,12 @@ export ECO_INSERTION ?= 349
 # window leaves 3 ps for the clock nets that its own edits reroute.
 export ECO_PORT_WINDOW ?= 37
 
+# Macro clock advance kept clear of the ends of the 0 to 40 ps window, in ps
+# at SS (scaled by the flop mean at FF), and the flavours of the macro buffer
+# that the ECO may swap in. A swap keeps every wire.
+export ECO_MACRO_GUARD ?= 3
+export ECO_MACRO_CELLS ?= BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R
+
 # Pin the thread count
 # Detailed routing repeats exactly only at a fixed count.
 ECO_CORES ?= 8

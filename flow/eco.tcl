@@ -254,8 +254,9 @@ set placement_before [placement_state $block]
 # after detailed routing (RSZ-0074).
 repair_timing -setup -setup_margin $setup_margin -sequence $::env(ECO_SETUP_MOVES) -verbose
 
-# Repair slew on the clock leaves and data nets, and pull in the latest flops
-# and the port registers that lag the flop mean
+# Repair slew on the clock leaves and data nets, pull in the latest flops and
+# the port registers that lag the flop mean, and bring back the macros that
+# leave their window
 # Clock slew is judged at the typical corner, about 4% below the slow one.
 source $flow_dir/cts_arrivals.tcl
 source $flow_dir/clock_tune.tcl
@@ -277,6 +278,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 }
 pull_late_port_registers $::env(ECO_PORT_WINDOW) $::env(ECO_PORT_WINDOW) $::env(ECO_INSERTION) 75
+settle_macro_flavours $::env(CLOCK_MACRO_ADVANCE) $::env(ECO_MACRO_GUARD) $::env(ECO_MACRO_CELLS)
 
 # Delay each shift check short of the margin at its own pin
 # Hold repair would buffer the reset and scan ports themselves, which delays
