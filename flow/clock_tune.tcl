@@ -598,64 +598,92 @@ proc delay_early_macros {target guard refresh} {
 
 # Bring the macros back into their window by the macro buffers' flavour
 # For the ECO on the routed tree, whose parasitics stay through a swap. A
-# flavour swap keeps the cell's footprint and so every wire. Each macro that
-# lands within the guard of either end of the 0 to 40 ps window at SS or FF
-# tries each cell of the list in place of its macro buffer, and keeps the one
-# that lands it nearest the targets, if any does better. In base-15 the port
-# register step of the trial global route sped up the register tree above
-# the macro taps, and took the earliest macro from 35 to 45 ps early.
+# flavour swap keeps the cell's footprint and so every wire. Each macro whose
+# clock pins land within the guard of either end of the 0 to 40 ps window at
+# SS or FF tries each cell of the list in place of the buffers that drive
+# its two clock pins, all at once, and keeps the one that lands both pins
+# nearest the targets, if any does better. A slow leaf split can give one pin
+# a copy of the macro buffer (in base-15, rclk of history.ring[0] and [1]
+# lies on clock_split_7 and clock_split_8, wclk on the macro buffer), so the
+# drivers are found from the pins. In base-15 the port register step of the
+# trial global route sped up the register tree above the macro taps, and
+# took the earliest macro from 35 to 45 ps early.
+proc macro_clock_error {macro means targets guards} {
+  set error 0.0
+  set advances {}
+  foreach pin_name {rclk wclk} {
+    set pin_advances [macro_advances [get_pins [$macro getName]/$pin_name] $means]
+    set error [expr {$error + [macro_advance_error $pin_advances $targets $guards]}]
+    lappend advances {*}$pin_advances
+  }
+  return [list $error $advances]
+}
+
 proc settle_macro_flavours {target guard cells} {
   set block [ord::get_db_block]
   set means [flop_means]
   set scale [expr {[lindex $means 1] / [lindex $means 0]}]
   set targets [list $target [expr {$target * $scale}]]
   set guards [list $guard [expr {$guard * $scale}]]
-  set buffers {}
+  set masters {}
+  foreach cell $cells {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+      error "settle_macro_flavours: no master $cell"
+    }
+    lappend masters $master
+  }
+  set macros {}
   foreach inst [$block getInsts] {
-    if {[regexp {^clock_macro_[0-9]+$} [$inst getName]]} {
-      lappend buffers [list [$inst getName] $inst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [list [$inst getName] $inst]
     }
   }
   set swapped 0
-  foreach pair [lsort -index 0 -dictionary $buffers] {
-    set inst [lindex $pair 1]
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set macro [$iterm getInst]
-      }
-    }
-    set pin [get_pins [$macro getName]/rclk]
-    set start [macro_advances $pin $means]
-    set best_error [macro_advance_error $start $targets $guards]
+  foreach pair [lsort -index 0 -dictionary $macros] {
+    set macro [lindex $pair 1]
+    lassign [macro_clock_error $macro $means $targets $guards] best_error start
     if {$best_error < 1000} {
       continue
     }
-    set original [$inst getMaster]
-    set best $original
+    set drivers {}
+    foreach pin_name {rclk wclk} {
+      set term [net_driver [[$macro findITerm $pin_name] getNet]]
+      set driver [expr {$term eq "" ? "" : [$term getInst]}]
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        error "settle_macro_flavours: [$macro getName]/$pin_name is not driven by a buffer"
+      }
+      if {$driver ni $drivers} {
+        lappend drivers $driver
+      }
+    }
+    set originals {}
+    foreach driver $drivers {
+      lappend originals [$driver getMaster]
+    }
+    set best ""
     set best_advances $start
-    foreach cell $cells {
-      set master [[ord::get_db] findMaster $cell]
-      if {$master eq "NULL"} {
-        error "settle_macro_flavours: no master $cell"
+    foreach master $masters {
+      foreach driver $drivers {
+        $driver swapMaster $master
       }
-      if {$master eq $original} {
-        continue
-      }
-      $inst swapMaster $master
-      set advances [macro_advances $pin $means]
-      set error [macro_advance_error $advances $targets $guards]
+      lassign [macro_clock_error $macro $means $targets $guards] error advances
       if {$error < $best_error} {
         lassign [list $error $master $advances] best_error best best_advances
       }
     }
-    $inst swapMaster $best
-    if {$best ne $original} {
+    set names {}
+    foreach driver $drivers original $originals {
+      $driver swapMaster [expr {$best eq "" ? $original : $best}]
+      lappend names "[$driver getName] [$original getName]"
+    }
+    if {$best ne ""} {
       incr swapped
     }
-    puts [format "Clock macro: %s %s -> %s, %.1f / %.1f to %.1f / %.1f ps early" [$macro getName] \
-      [$original getName] [$best getName] {*}$start {*}$best_advances]
+    puts [format "Clock macro: %s (%s) -> %s, rclk %.1f / %.1f and wclk %.1f / %.1f ps early, then %.1f / %.1f and %.1f / %.1f" \
+      [$macro getName] [join $names ", "] [expr {$best eq "" ? "unchanged" : [$best getName]}] {*}$start {*}$best_advances]
   }
-  puts "Clock macro: $swapped macro buffers swapped"
+  puts "Clock macro: $swapped macros moved by their buffers' flavour"
   return $swapped
 }
 
@@ -1344,6 +1372,23 @@ proc separate_trunk_loads {gap} {
   }
   puts "Clock spread: $moved loads of nets above the last level moved apart from each other"
   return $moved
+}
+
+# Move the loads apart and legalize, twice
+# Legalizing brings some loads back within the gap, so the moves run in up to
+# four rounds before each of two legalizations (trial sep1: 390 pairs within
+# 4 um, 19 before the first legalization, 202 after it, 190 after the second,
+# and 13 within 3 um). Returns the pairs left within the gap.
+proc separate_and_legalize_trunk_loads {gap} {
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    for {set round 1} {$round <= 4} {incr round} {
+      if {![separate_trunk_loads $gap]} {
+        break
+      }
+    }
+    detailed_placement
+  }
+  return [close_trunk_loads $gap]
 }
 
 # Count the pairs of loads of nets above the last level that stand within

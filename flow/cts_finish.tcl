@@ -165,11 +165,9 @@ for {set round 1} {$round <= 3} {incr round} {
 pull_late_port_registers $::env(CLOCK_PORT_WINDOW) $::env(CLOCK_PORT_EARLY_LIMIT) $::env(CLOCK_ROUTE_INSERTION_TARGET) 75
 report_clock_arrivals "Trial global route after upsizing"
 spread_short_trunk_nets $::env(CLOCK_TRUNK_MIN_SPAN) $::env(CLOCK_TRUNK_SPACING)
-if {$::env(CLOCK_LOAD_GAP) > 0} {
-  separate_trunk_loads $::env(CLOCK_LOAD_GAP)
-}
 detailed_placement
-check_placement -verbose
 if {$::env(CLOCK_LOAD_GAP) > 0} {
-  puts "Clock spread: [close_trunk_loads $::env(CLOCK_LOAD_GAP)] pairs of loads of nets above the last level within $::env(CLOCK_LOAD_GAP) um after legalizing"
+  set close [separate_and_legalize_trunk_loads $::env(CLOCK_LOAD_GAP)]
+  puts "Clock spread: $close pairs of loads of nets above the last level within $::env(CLOCK_LOAD_GAP) um after legalizing"
 }
+check_placement -verbose
