@@ -152,8 +152,8 @@ Closure findings
 A reading of the first signed-off database (the ECO of run base-5) against the requirements gave seven more
 findings. Each was traced to its cause in the trials of runs/trials-6.rst and fixed in the flow, except where
 the last column says otherwise. The clean runs of runs/base-7.rst gave two more (DR-22 and DR-23), and
-base-9 to base-11 two more (DR-24 and DR-25, runs/base-10.rst), and the release 1.1 work two more (DR-26 and
-DR-27, runs/base-12.rst).
+base-9 to base-11 two more (DR-24 and DR-25, runs/base-10.rst), the release 1.1 work two more (DR-26 and
+DR-27, runs/base-12.rst), and the release 1.2 work two more (DR-28 and DR-29, runs/base-15.rst).
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +273,28 @@ DR-27, runs/base-12.rst).
        the last level whose pins span less than 15 um move 20 um apart.
      - base-12 (runs/base-12.rst): 68.8 um off M6/M7, none of it between neighbouring cells behind a gate;
        61.0 um are via-stack jogs within 2.5 um of a clock pin, so the target stays open in signoff/pending
+   * - DR-28
+     - With the clock gates as the last level, the leaf taps of the tree land a macro a few picoseconds
+       early or late, and the macro feed tried only the eight nearest taps, all leaf buffers, so
+       ``history.ring[3].bank.macro`` landed 1.9 ps late at SS in base-12. A delay buffer in front of a
+       macro buffer costs about 23 ps at SS and 16 ps at FF, and left macros 3 ps early at FF. The trial
+       route's port register step, which upsizes buffers above the macro taps, can then move macros more
+       than 40 ps early.
+     - medium
+     - The feed also tries the nearest taps of each level of the tree and, for a macro still outside its
+       window, the nearest tap of each level on fresh parasitics. An early macro tries its buffer in LVT and
+       RVT before a buffer in front. The ECO swaps the flavour of every driver of a macro's clock pins for a
+       macro within 3 ps of either end of its window, on the routed parasitics; a flavour swap keeps every
+       wire.
+     - the clock checks on base-15 and base-16 (runs/base-15.rst)
+   * - DR-29
+     - Of base-14's 68.8 um of clock wire above the last level off M6/M7 (equal to base-12's), 34.5 um ran
+       straight on M2 to M5 between two loads of one net whose clock pins stand 1.1 to 2.7 um apart, mostly
+       clock gate copies of two gates whose flop clusters meet, though the global route guided each such
+       net up to M7 between them. DR-27's reading of this wire as via-stack jogs at single pins was wrong
+       for that half.
+     - medium
+     - The loads of each net above the last level can be moved apart at the end of the clock tree stage
+       (``CLOCK_LOAD_GAP``). Off in release 1.2, whose runs were made without it.
+     - trial sep1 (runs/base-15.rst): with a gap of 4 um on base-14's clock tree, 32.9 um off M6/M7 after
+       routing, against 68.8 um; the target stays open in signoff/pending

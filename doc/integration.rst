@@ -43,24 +43,24 @@ pin and add the block's insertion delay from the model, not a figure of your own
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run base-12
+   * - Figure, run base-15
      - SS
      - FF
    * - insertion delay, latest flop
-     - 304.6 ps
-     - 189.0 ps
+     - 311.5 ps
+     - 197.5 ps
    * - mean flop arrival
-     - 283 ps
-     - 174 ps
+     - 286.0 ps
+     - 175.7 ps
    * - skew over the flops
-     - 54.1 ps
-     - 36.3 ps
+     - 61.8 ps
+     - 44.5 ps
    * - port registers from the mean
-     - -28.9 to +17 ps
-     - -19.3 to +12 ps
+     - -29.7 to +13 ps
+     - -20 to +21.1 ps
    * - macro clocks ahead of the mean
-     - -1.9 to 20.3 ps (one macro late, open)
-     - -5.2 to 10.9 ps (one macro late, open)
+     - 14.1 to 35.2 ps
+     - 5.6 to 23.4 ps
 
 The port budgets above count from the mean flop arrival, so a core register that launches into the block or
 captures from it should see the block's mean arrival as its own clock edge. ``cfg_clk`` enters beside ``clk``
@@ -113,7 +113,7 @@ Power and routing over the block
 --------------------------------
 
 The block's supply pins are its M9 straps, over a mesh on M8 and M9. Fed at those pins with ideal supplies, the
-block's own static IR drop is 1.10% on VDD and 1.00% on VSS (run base-12, 147.7 mW at TT with the
+block's own static IR drop is 1.10% on VDD and 1.00% on VSS (run base-15, 147.8 mW at TT with the
 workload test), and the core level's drop adds to it, so the core grid must keep its own share within the rest
 of the 2% limit. Signals and clocks inside the block use M1 to M7. Every fourth track of M6 and M7 carries no shape of
 the block over its whole area, and the LEF abstract shows those tracks open, so the core can route over the block
@@ -235,7 +235,7 @@ A second check reads each model back and compares its port arcs with the routed 
 same corner: setup and hold at every fetch, history, resolve, redirect and register port input, and clock to
 output at every prediction output and at ``cfg_ack`` and ``cfg_rdata``. The block is timed in a session of its
 own, from the same SPEF and SDC, without derates, and any arc more than 2 ps or 2% apart (whichever is
-larger) fails ``make views``. On run base-12 the worst difference was 1.76 ps, at ``pred_target[23]`` rising
+larger) fails ``make views``. On runs base-12 and base-15 the worst difference was 1.76 ps, at ``pred_target[23]`` rising
 at the slow corner, against a bound of 7.0 ps.
 
 The LEF and the slow and fast models of the signed-off run are committed in ``views/``, and every sign-off

@@ -676,16 +676,30 @@ Each macro gets a BUFx12f in front of its pin edge, because its two clock pins l
 from the tap of the ungated tree that lands the macro closest to 25 ps ahead of the mean flop arrival at SS,
 and to the same share of the mean at FF (about 15 ps). An advance within 8 ps of either end of the 0 to 40 ps
 window counts as a miss (5 ps at FF), because routing moved single macros by up to 20 ps against their
-placement estimate. On fresh parasitics, every macro outside that window tries the three taps whose arrival,
-plus its buffer's delay on its present tap, lands it best (each trial costs a full estimate, and eight
-trials a macro took 20 minutes in trial gc_a). In that pass a miss at the early end counts a tenth of one
-at the late end, because the leaf taps of the gate tree land a macro a few picoseconds early or late and the
-taps one level up about 38 ps early, and only the early miss can be mended. A macro still within the guard
-of the early end then tries a BUFx4, a BUFx6f and a BUFx12f in front of its buffer, each where the spread
-places it, and keeps the one that lands it nearest the targets, guards counted by how far they are passed,
-if any does better than none. Clock nets above the last level are
-routed on M6 and M7, and signals on M2 to M5, because the router left parts of the trunk on M4 and M5 where
-signals shared M6 and M7.
+placement estimate. The first passes try the eight nearest taps and the two nearest of each level of the
+tree (a tap's level is its count of buffers from the ``clk`` pin). On fresh parasitics, every macro outside
+the window then tries the three of those taps whose arrival, plus its buffer's delay on its present tap,
+lands it best (each trial costs a full estimate, and eight trials a macro took 20 minutes in trial gc_a),
+and a macro still outside tries the nearest tap of each level. In these passes a miss at the early end
+counts a tenth of one at the late end, because the leaf taps of the gate tree land a macro a few
+picoseconds early or late and the taps one level up 30 to 45 ps early, and only the early miss can be
+mended. A macro still within the guard of the early end then tries its buffer in LVT and in RVT, and a
+BUFx4, a BUFx6f and a BUFx12f in front of its buffer, each where the spread places it, and keeps the one that
+lands it nearest the targets, guards counted by how far they are passed, if any does better than none. A
+buffer in front costs about 23 ps at SS and 16 ps at FF, where the advance at FF is about half that at SS,
+so it left macros 3 ps early at FF (trial mf2); a slower flavour costs more at SS than at FF (an RVT buffer
+took a macro from 42 / 23 to 19 / 15 ps early in base-15). The ECO repeats the flavour choice on the routed
+parasitics for any macro within 3 ps of either end of its window, since a flavour swap keeps every wire.
+
+Clock nets above the last level are routed on M6 and M7, and signals on M2 to M5, because the router left
+parts of the trunk on M4 and M5 where signals shared M6 and M7. The detailed router still runs two loads of
+one such net that stand within about 2.7 um of each other straight on M2 to M5, off the M6/M7 guide between
+them: 34.5 um of base-14's 68.8 um off M6 and M7. The flow can move such loads apart at the end of the clock
+tree stage (``CLOCK_LOAD_GAP``, in um of width plus height): each load, taken in the order of the names,
+that lies within the gap of the driver or of a load already placed moves away along the axis on which they
+lie farther apart. With a gap of 4 um on base-14's clock tree, 284 pairs within 3 um became 13 after
+legalizing, and the route left 32.9 um off M6 and M7 (trial sep1). It is off in release 1.1, whose runs were
+made without it.
 
 The planned trunk and H-tree were built once on the same placement for comparison (runs/trials-6.rst). It
 was 41 ps shorter than the builder's tree as first built (305 against 346 ps at SS), but after the bypass the
@@ -713,7 +727,8 @@ because in base-7 the routed nets of resized cells came out 0.7 to 2.7 ps from t
 On the placement of the trials, this strategy needs 1,690 hold buffers (172.5 um2) where BUFx2 at a 20 ps
 margin needed 6,580 (479.7 um2). Most of them sit on scan links (926) and core port paths (571). The closing runs base-9 and base-10 have 1,498 (150.1 um2): 693 on scan links, 546 on
 core port paths, 256 elsewhere and 3 at macro inputs. With the clock gates as the last level, base-12 has
-1,721 (172.6 um2): 712, 682, 324 and 3. The macro
+1,721 (172.6 um2): 712, 682, 324 and 3, and base-15, with the macros on taps one level up, 1,661 (166.7 um2):
+740, 672, 247 and 2. The macro
 inputs need almost none, because the macro clock advance covers most of their 50 ps hold time.
 
 Power grid and yield rules

@@ -405,3 +405,63 @@ run that changed the design or the flow.
      - 4,343.4
      - 166.10 x 110.70
      - `release-1.1 <release-1.1.rst>`_
+   * - base-14
+     - commit 806e65f (release 1.1), clean make signoff on a new machine
+     - routed, two ECO rounds, views byte for byte release 1.1's; signoff run --record: SIGNOFF PASS
+     - -6.7 (base), +12.4 (eco)
+     - -0.007 (base), 0 (eco)
+     - -0.7 (base), +4.4 (eco, FF)
+     - 0
+     - 0 router markers
+     - 36,202
+     - 4,343.4
+     - 166.10 x 110.70
+     - `base-15 <base-15.rst>`_
+   * - mf1, mf2, dt1
+     - the macro feed's taps one level up, and slower macro buffer flavours, on base-14's placement
+     - clock tree stage (mf1 also trial route); dt1 a study script on mf1's database
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 166.10 x 110.70
+     - `base-15 <base-15.rst>`_
+   * - sep1
+     - loads of trunk nets moved 4 um apart on base-14's clock tree
+     - global and detailed route: 32.9 um of trunk wire off M6/M7 (base-14: 68.8 um)
+     -
+     -
+     -
+     - 0
+     - 0 router markers
+     -
+     -
+     - 166.10 x 110.70
+     - `base-15 <base-15.rst>`_
+   * - base-15, base-16
+     - commit f03b3c7 to the routed base variant, then commit db38f68 from the ECO on, in two clones side by side
+     - routed, two ECO rounds, views; base-15 signed off once its views were committed
+     - +8.2 (base), +15.1 (eco)
+     - 0 (base), 0 (eco)
+     - +2.2 (base, FF), +3.1 (eco, FF)
+     - 0
+     - 0 router markers
+     - 36,146
+     - 4,339.3
+     - 166.10 x 110.70
+     - `base-15 <base-15.rst>`_
+   * - release-1.2
+     - base-16's build, with base-15's views and record committed
+     - signoff run --release: SIGNOFF PASS
+     - +15.1
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 router markers
+     - 36,146
+     - 4,339.3
+     - 166.10 x 110.70
+     - `release-1.2 <release-1.2.rst>`_

@@ -8,64 +8,66 @@ tagged tables, a tagless base table, a 32-entry region table and a 32-slot check
 
 <img src="doc/images/routed_small.png" alt="Routed tarvos_itp" width="360">
 
-The picture shows the GDS of run base-12 (`make signoff` from a clean checkout of commit ab41838, variant
-`eco`), drawn by scripts/layout_picture.py: the five checkpoint macros on the west edge, the 16 table macros in two
-rows of four tables facing their channels, and the centre band between the rows. The placed view is in
+The picture shows the GDS of run base-15 (variant `eco`; see Status for its commits), drawn by
+scripts/layout_picture.py: the five checkpoint macros on the west edge, the 16 table macros in two rows of four
+tables facing their channels, and the centre band between the rows. The placed view is in
 doc/images/placed.png.
 
 ## Status
 
-Release 1.1 is the pair of clean runs base-12 and base-13 ([runs/base-12.rst](runs/base-12.rst)): `make signoff`
-from fresh clones of commit ab41838 at two paths, side by side at 8 threads, with no stage run by hand. Their
-databases are equal at every stage but for the clone's folder name, which the database keeps in its file paths
-(the GDS and SPEF files differ only in their time stamps), and so are their views. Base-12's views are
-committed under `views/` (commit 7117f6e), and with them `signoff run --record` on base-12's build gives
-**SIGNOFF PASS** (28 checks) and `signoff run --release` on base-13's build gives **SIGNOFF PASS**
-([runs/release-1.1.rst](runs/release-1.1.rst)). So a clean checkout of the release signs off by itself. The
-pair followed steps 1 and 3 of "Building from a fresh clone" below (with `build/` linked to an empty folder
-elsewhere, the one step not in it), the release check is step 4, and CI runs step 2 on every landing.
+Release 1.2 is the pair of runs base-15 and base-16 ([runs/base-15.rst](runs/base-15.rst)), made side by side
+at 8 threads in two fresh clones at different paths: `make signoff` of commit f03b3c7 up to the routed base
+variant, and `make signoff` of commit db38f68 in the same clones from the ECO on (every earlier stage was up to
+date, and db38f68 changes none of their steps). Their databases are equal at every stage up to the clock tree
+but for the clone's folder name; from global route on about 800 bytes more differ, in data that the DEF does
+not hold (the guides, net by net, are equal), while the DEF, the netlist, the SPEF and the LEF, slow, typical
+and fast views are equal. Base-15's views are committed under `views/`, and with them `signoff run --record`
+on base-15's build gives **SIGNOFF PASS** (28 checks), and `signoff run --release` on base-16's build gives
+**SIGNOFF PASS** (30 checks) ([runs/release-1.2.rst](runs/release-1.2.rst)). Base-14, a clean `make signoff` of release 1.1
+(commit 806e65f) on a new machine, built views byte for byte equal to release 1.1's and signed off by itself.
 
-Each clock gate is now the last level of its branch: the flow copies the gate for each leaf cluster of its
-flops before the tree builder runs, and no buffer stands behind a gate. That removed the nets between cells
-standing side by side that held most of base-10's clock wire off M6 and M7, cut the clock cells from 1,462 to
-811, and brought the insertion delay from 347.8 to 304.6 ps and the skew from 76.0 to 54.1 ps at SS. Two
-targets of the requirements and the specification are still missed, and stand in signoff/pending: 68.8 um of
-clock wire above the last buffer level lies off M6 and M7 (91.6 um in base-10), nearly all of it in via-stack
-jogs within 2.5 um of a clock pin, and one macro clock, `history.ring[3]`, lands 1.9 ps after the flop mean at
-SS and 5.2 ps after it at FF, where 0 to 40 ps early is required. The block therefore does not yet meet
-every target.
+The macro clocks are back in their window: 14.1 to 35.2 ps ahead of the flop mean at SS and 5.6 to 23.4 ps at
+FF (0 to 40 ps required), where base-12 had one macro 1.9 ps late. The feed now also tries the taps one level
+up, an early macro first tries a slower flavour of its buffer, and the ECO swaps the flavour of a macro's clock
+drivers when the routed tree moves it near the ends of its window. One target of the requirements is still
+missed and stands in signoff/pending: 71.3 um of clock wire above the last buffer level lies off M6 and M7
+(68.8 um in base-12 and base-14). In base-14, half of it ran between two loads of one net that stand under
+3 um apart; moving such loads apart left 32.9 um there (trial sep1), but that step is not in this release. The block therefore does not yet
+meet every target.
 
-The figures below are from base-12; [runs/README.rst](runs/README.rst) lists the runs. Release 1.0 (commit
-d3d6d18, [runs/release-1.0.rst](runs/release-1.0.rst)) was base-9.
+The figures below are from base-15; [runs/README.rst](runs/README.rst) lists the runs. Release 1.1 (base-12
+and base-13, commit ab41838, [runs/release-1.1.rst](runs/release-1.1.rst)) and release 1.0 (base-9, commit
+d3d6d18, [runs/release-1.0.rst](runs/release-1.0.rst)) came before.
 
-| Target | Limit | base-12, `eco` (the signed-off variant) | base-12, `base` (before the ECO) | base-10, `eco` |
+| Target | Limit | base-15, `eco` (the signed-off variant) | base-15, `base` (before the ECO) | base-12, `eco` (release 1.1) |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (with its own views committed; base-13's build passes `--release`) | not run | SIGNOFF PASS |
-| Routed setup WNS, `func` at SS | >= 0 | +12.4 ps | -6.7 ps | +11.3 ps |
-| Routed hold WNS, `func` and `shift` at FF | >= 0 | +4.4 ps | -0.7 ps | +3.4 ps |
-| Insertion delay at SS / FF | 350 ps | 304.6 / 189.0 ps | 305 / 189 ps | 347.8 / 215.8 ps |
-| Flop clock skew at SS / FF | 80 ps | 54.1 / 36.3 ps | 54 / 36 ps | 76.0 / 46.4 ps |
-| Port registers from the mean at SS / FF | 40 ps | -28.9 to +17 / at most -19.3 ps | -29 to +17 / -19 to +12 ps | -31.9 to +27 / +24.1 ps |
-| Macro clock advance at SS / FF | 0 to 40 ps early | -1.9 to 20.3 / -5.2 to 10.9 ps (open) | -2 to 20 / -5 to 11 ps | 8.8 to 36.4 / 4.8 to 19.4 ps |
-| Clock pin slew at TT | 60 ps | 35.6 ps | | 41.2 ps |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (base-16's build passes `--release`) | not run | SIGNOFF PASS |
+| Routed setup WNS, `func` at SS | >= 0 | +15.1 ps | +8.2 ps | +12.4 ps |
+| Routed hold WNS, `func` and `shift` at FF | >= 0 | +3.1 ps | +2.2 ps | +4.4 ps |
+| Insertion delay at SS / FF | 350 ps | 311.5 / 197.5 ps | 312 / 198 ps | 304.6 / 189.0 ps |
+| Flop clock skew at SS / FF | 80 ps | 61.8 / 44.5 ps | 62 / 45 ps | 54.1 / 36.3 ps |
+| Port registers from the mean at SS / FF | 40 ps | worst -29.7 / +21.1 ps | -30 to +13 / -20 to +21 ps | -28.9 / -19.3 ps |
+| Macro clock advance at SS / FF | 0 to 40 ps early | 14.1 to 35.2 / 5.6 to 23.4 ps | 14 to 44 / 6 to 24 ps | -1.9 to 20.3 / -5.2 to 10.9 ps |
+| Clock pin slew at TT | 60 ps | 44.6 ps | | 35.6 ps |
 | Data slew at SS | 0.32 ns | passes | | passes |
-| Utilization, routed | 52% +- 1 | 51.70% | | 51.81% |
-| Aspect ratio, SLVT share | 1.5:1, 25% | 166.10 x 110.70 um core (1.5005), 6.0% | | 1.5005, 8.6% |
-| Clock wire above the last buffer off M6/M7 | 0 | 68.8 um (open) | 68.8 um | 91.6 um |
+| Utilization, routed | 52% +- 1 | 51.68% | | 51.70% |
+| Aspect ratio, SLVT share | 1.5:1, 25% | 166.10 x 110.70 um core (1.5005), 6.0% | | 1.5005, 6.0% |
+| Clock wire above the last buffer off M6/M7 | 0 | 71.3 um (open) | | 68.8 um |
 | Wire on reserved M6/M7 tracks, padding, pin edges, scan shift of 8 chains | pass | pass | | pass |
 | Die | at most 19,850 um2 | 18,990 um2 (168.26 x 112.86 um) | same | same |
-| Clock cells: gates, buffers, dummy loads | | 579, 220, 12 (213.6 um2) | | 223, 1,075, 164 (261.9 um2) |
-| Hold buffers | | 1,721 (172.6 um2) and 2 ECO delay cells | 1,721 | 1,498 (150.1 um2) and 4 |
-| Power on the workload at TT, total and clock | | 147.7 mW, 3.47 mW | | 147.9 mW, 3.67 mW |
+| Clock cells: gates, buffers, inverters (study count) | | 580, 223, 18 (217.4 um2) | | 579, 220, 18 (215.6 um2, base-14) |
+| Hold buffers: scan, port, other, macro | | 740, 672, 247, 2 (1,661, 166.7 um2) | 740, 672, 247, 2 (1,661, 166.7 um2) | 712, 682, 324, 3 (1,721) |
+| Power on the workload at TT, total and clock | | 147.8 mW, 3.51 mW | | 147.7 mW, 3.47 mW |
 | Bench runs against the model, RTL and both netlists | all pass | bench 16 of 16 items, gatesim 24 of 24 | | all pass |
 | Mutants caught, all / control | 85% / 70% | 100% / 95% (the one control survivor is equivalent by inspection) | | same |
-| Other sign-off checks | pass | all pass: coverage, equiv, rtl, crossings, electrical, clocks, IR (1.10%), DRC, LVS, routing, rebuilt views and the rest | | all pass |
-| Time, 8 threads, two runs side by side | | 1 h 53 min for `make signoff`: 54 min to the routed base variant (16 in the clock tree stage), 33 min for two ECO rounds, views, sign-off and checks 26 min | | about 2 h alone |
+| Other sign-off checks | pass | all pass: coverage, equiv, rtl, crossings, electrical, clocks, IR, DRC, LVS, routing, rebuilt views and the rest | | all pass |
 
-The `eco` column comes from `signoff run --record` (runs/signoff.csv) and the project's checks of run base-12, the
-`base` column from the flow's final report on the extracted parasitics. runs/base-12.rst holds the report lines,
-the worst paths are in runs/base-12-paths.txt, and the layer report of the `eco` variant in
-runs/base-12-layers.txt.
+The `eco` column comes from `signoff run --record` (runs/signoff.csv) and the project's checks of run base-15
+(the clock figures from base-16's checks, which equal base-15's), the `base` column from the flow's final
+report on the extracted parasitics. runs/base-15.rst holds the report lines, the worst paths are in
+runs/base-15-paths.txt, and the layer report of the `eco` variant in runs/base-15-layers.txt, with the trunk
+wire by net in runs/base-15-trunk.txt. The clock cell counts come from a study script that walks the clock
+nets from the ports, not kept in the repository.
 
 ### RTL freeze
 
@@ -75,19 +77,26 @@ port's synchronizer (doc/design_review.rst, DR-14); its commit gives the reason.
 
 ### Open
 
-- Clock wire above the last buffer level off M6/M7 (signoff/pending): 68.8 um in base-12, against 91.6 um in
-  base-10 (115.5 um counted as now, with nets into clock gates above the last level). The nets between cells
-  side by side behind the clock gates are gone. What is left lies on 59 nets, about 1 um each, and 61.0 um of
-  it within 2.5 um of a clock pin: via-stack jogs on M2 to M5 just past the 1 um that the check counts as pin
-  access (runs/base-12-trunk.txt). 6.5 um lie on a delay chain of the tree builder in the `cfg_clk` tree
-  whose pins are under 4 um apart. Held wires routed on M6/M7 before the detailed route were not tried.
-- Macro clock advance (signoff/pending): `history.ring[3].bank.macro` lands 1.9 ps after the flop mean at SS
-  and 5.2 ps after at FF. The macro feed should also look one level up from the nearest leaf taps, so that a
-  delay buffer can bring the macro back into its window (runs/base-12.rst).
-- The ECO's clock steps run on the routed tree, and none of them feeds a macro from another tap.
+- Clock wire above the last buffer level off M6/M7 (signoff/pending): 71.3 um in base-15, 68.8 um in base-12
+  and base-14, 91.6 um in base-10. In base-14, 34.5 um of it ran straight on M2 to M5 between two loads of one
+  net standing 1.1 to 2.7 um apart, mostly clock gate copies of two gates whose flop clusters meet, though the
+  global route guided those nets up to M7; the rest are short via-stack steps at single pins and detours of
+  the detailed router (runs/base-15-trunk.txt lists it by net). `CLOCK_LOAD_GAP = 4` moves such loads apart at
+  the end of the clock tree stage and left 32.9 um in trial sep1 (base-14's tree, routed without the ECO); it
+  is off until a pair of clean runs has it. Held wires routed on M6/M7 before the detailed route were not
+  tried.
+- Release 1.2's pair made its stages up to the routed base variant with commit f03b3c7 and its ECO with
+  commit db38f68 (runs/base-15.rst); that a clean run of db38f68 gives the same base variant follows from the
+  change (the only step added before the ECO is off) and was not run.
+- From global route on, the two runs of the pair differ in about 800 bytes of each database beyond the
+  clone's name, within the stored data of one library master (`BUFx2_ASAP7_75t_R`) and of the block, while
+  the guides, the DEF, the netlist, the SPEF and the views are equal. The data was not decoded; it is likely
+  the pin access points. Base-12 and base-13 did not differ there.
+- The hold buffers rose from 1,498 (base-10) to 1,721 (base-12) with the gates as the last level; the cause
+  was not traced.
+- The scan chains are stitched by placement; restitching them by clock branch would remove most of the scan
+  hold buffers.
 - The own trunk and H-tree were built once for comparison and are not used (runs/trials-6.rst).
-- The scan chains are stitched by placement; restitching them by clock branch would remove most of the 712
-  scan hold buffers. The hold buffers grew from 1,498 to 1,721 with the new tree, and the cause was not traced.
 - The ECO's detailed route keeps the wires of every net it does not change (14 of 32,769 nets differed in
   base-7, all on resized cells), so the held-wire route that was studied is not used.
 - One mutant survives: bit 1 of the port's check counter stuck at 1 counts 0, 3, 2 instead of 0, 1, 2 and
@@ -98,7 +107,8 @@ port's synchronizer (doc/design_review.rst, DR-14); its commit gives the reason.
 - itp_base and itp_table share about 65 lines (duplicates tool), left as they are after the freeze.
 - The views scripts repeat small pieces of the other check scripts, such as the corner choice and the result
   lines (duplicates tool).
-- flow/clock_gates.tcl finds a cluster's centre the way flow/htree.tcl does (duplicates tool).
+- flow/clock_gates.tcl finds a cluster's centre the way flow/htree.tcl does, and the three macro clock steps
+  of flow/clock_tune.tcl each scale the target and guard to FF in the same five lines (duplicates tool).
 
 ## Table count
 
@@ -121,8 +131,7 @@ outside the two rows of four. Seven tables keep the 21 macros and the floorplan 
    placement, clock tree, routing, two ECO rounds, `make views`, `signoff run --record` and the project's
    checks. It takes about two hours at 8 threads and writes only under `build/`. Its last lines are
    sign-off's verdict and `project-checks: all 7 checks passed`, or the checks that failed; at this release
-   `check-clocks-slow`, `check-clocks-fast` and `check-layers` fail on the two rows of signoff/pending, so
-   the target ends with an error.
+   `check-layers` fails on the row of signoff/pending, so the target ends with an error.
 4. `signoff run signoff/tarvos_itp.toml --release` on that build is the release bar.
 
 ## Using the repository
