@@ -105,7 +105,9 @@ trial sep1 finished. The clock tree stage of both:
     Trial global route after upsizing slow: 42 macro clock pins 15 to 45 ps early
     Trial global route after upsizing fast: 42 macro clock pins 6 to 25 ps early
 
-The port register step of the trial route upsized 13 buffers of the register tree above the port flops
+The tree as built read 337 ps and 87 ps of skew at SS (base-14: 316 and 66), since the macro buffers on
+taps one level up load nets above many flops; the trial route's upsizing brought it to 319 and 59 ps. The
+port register step of the trial route upsized 13 buffers of the register tree above the port flops
 (``clkbuf_regs_1_``, ``clkbuf_0_clk_regs``, ``clock_split_1`` among them), which also lie above the macro
 taps, and took the earliest macros past 40 ps. The base variant's final report:
 

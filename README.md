@@ -92,8 +92,8 @@ port's synchronizer (doc/design_review.rst, DR-14); its commit gives the reason.
   clone's name, within the stored data of one library master (`BUFx2_ASAP7_75t_R`) and of the block, while
   the guides, the DEF, the netlist, the SPEF and the views are equal. The data was not decoded; it is likely
   the pin access points. Base-12 and base-13 did not differ there.
-- The hold buffers rose from 1,498 (base-10) to 1,721 (base-12) with the gates as the last level; the cause
-  was not traced.
+- The hold buffers rose from 1,498 (base-10) to 1,721 (base-12) with the gates as the last level, and stand
+  at 1,661 in base-15; the cause was not traced.
 - The scan chains are stitched by placement; restitching them by clock branch would remove most of the scan
   hold buffers.
 - The own trunk and H-tree were built once for comparison and are not used (runs/trials-6.rst).
@@ -148,7 +148,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog 13 and P
 | `make signoff` | the flow to GDS, two timing ECO rounds (`eco_1`, then the `eco` variant), `make views`, the whole `signoff run --record`, and the project's checks (`make project-checks`) |
 | `make -f flow/flow.mk eco ECO_FROM=base FLOW_VARIANT=eco_1` | one timing and slew ECO round on a routed variant into a new one (runs/base-6.rst, runs/base-7.rst) |
 | `make -f flow/flow.mk htree-trial` | the own trunk and H-tree on the base placement, for comparison with the flow's tree (runs/trials-6.rst) |
-| `python3 scripts/worst_paths.py RUN build/signoff/final func/SS/setup.rpt func/FF/hold.rpt shift/FF/hold.rpt` | the path with the least slack from each of sign-off's timing reports, as in runs/base-12-paths.txt |
+| `python3 scripts/worst_paths.py RUN build/signoff/final func/SS/setup.rpt func/FF/hold.rpt shift/FF/hold.rpt` | the path with the least slack from each of sign-off's timing reports, as in runs/base-15-paths.txt |
 | `make -f scripts/checks.mk check-layers LAYER_REPORT_NETS=FILE` | the clock and reserved-track layer report, with the clock wire off M6/M7 listed by net in FILE |
 | `make views` | the hand-off views of the routed block in `build/views/` and their checks (doc/integration.rst); the LEF and the slow and fast models are committed in `views/` |
 
