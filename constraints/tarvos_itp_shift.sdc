@@ -19,6 +19,12 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_*]
 
+# Give the macros' setup and hold checks the same 10%
+# OpenSTA scales a hold check by the early factor and a setup check by the
+# late one, so both are above 1.
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeregfile_*]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeregfile_*]
+
 # Hold scan enable and test mode on, as the tester does while shifting.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]

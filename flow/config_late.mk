@@ -45,9 +45,8 @@ export CLOCK_TRUNK_SPACING ?= 20
 
 # Loads of a net above the last level whose clock pins stand closer than this
 # many um (width plus height) are moved apart at the end of the clock tree
-# stage; 0 leaves them. Off in release 1.1, whose runs were made without it;
-# trial sep1 measures it.
-export CLOCK_LOAD_GAP ?= 0
+# stage; 0 leaves them.
+export CLOCK_LOAD_GAP ?= 4
 
 # Latest flop aimed at on placement estimates, in ps at SS
 # Routing added 5 ps in run base-5 (347 ps at the tree, 352 routed).
