@@ -12,6 +12,9 @@ Cycle ``k`` of a clock ends at its rising edge ``E(k)``. An input "presented in 
 ``E(k)`` and is sampled there. An output "in cycle k" is the value driven after ``E(k-1)``. Every output
 comes straight from a flop, so no output depends combinationally on an input.
 
+The ``clk`` period must be at most 0.3 times the ``cfg_clk`` period (0.235 at the rated clocks), because the
+register port expects the core to take a request within one ``cfg_clk`` cycle.
+
 Ports
 -----
 
@@ -186,13 +189,14 @@ specification and is needed only by a testbench that builds its own metadata.
 Reset
 -----
 
-While a domain reset is asserted, the domain's outputs are 0 and no input of the domain has an effect.
-``rst_n`` low asserts the core reset in the same cycle. After ``rst_n`` rises, the first rising edge sees
+Each clock must run while its reset is asserted, because the domain's flops clear only at its rising edges.
+With ``rst_n`` low in cycle k, the core's flops clear at E(k): its outputs are 0 from cycle k + 1 until the
+first prediction after the reset, and its inputs have no effect from cycle k on. At power-up, keep ``rst_n``
+low until ``cfg_clk`` has given a rising edge with ``cfg_rst_n`` low, and make no register request until
+``clk`` has given a rising edge with ``rst_n`` low. After ``rst_n`` rises, the first rising edge sees
 it in the synchronizer and the core leaves reset after the second: with ``rst_n`` high from cycle r on
 (presented in cycle r), cycle r + 2 is the first cycle out of reset. ``cfg_rst_n`` behaves the same in the
 ``cfg_clk`` domain. In ``test_mode`` the synchronizers are bypassed.
-
-After the core reset every ``pred_*`` output is 0 until the first prediction is delivered.
 
 Prediction
 ----------
@@ -243,7 +247,8 @@ plus one when taken.
 * A redirect that names the identifier of the most recent history update is served with that update's
   state in every cycle offset, because a restore that reads a slot on the edge that saves it takes the
   saved state.
-* Up to 32 history updates between a fetch and its redirect are served: the identifier is six bits and is
+* Up to 32 history updates between a fetch and its redirect are served, counting every applied update since
+  the fetch, also those that a later redirect undid: the identifier is six bits and is
   compared in all six with the pointer, so 32 updates (identifier equal to the pointer in its low five bits
   only) restore the slot, and 0 updates (equal in all six) keep the current state.
 * After a core reset every slot is invalid, so a redirect naming an identifier from before the reset keeps
@@ -282,8 +287,8 @@ Port state machine
 
 The port (``cfg_clk`` domain) has the states idle, wait, check, hold and retry. It drives a request level
 ``req`` and holds ``addr``, ``we`` and ``wdata``. Two two-flop synchronizers bring the core's acknowledge
-level (``ack_sync``) and the core-in-reset flag (``core_reset_sync``, reset to 1 by the configuration reset)
-into the ``cfg_clk`` domain. In each ``cfg_clk`` cycle:
+level (``ack_sync``) and the core-in-reset flag (``core_reset_sync``, both of whose flops the configuration
+reset sets to 1) into the ``cfg_clk`` domain. In each ``cfg_clk`` cycle:
 
 .. list-table::
    :header-rows: 1
@@ -333,13 +338,16 @@ Outcomes around resets
 * An acknowledge whose data was captured within three ``cfg_clk`` edges of the port seeing the core-in-reset
   flag is discarded, and the request is issued again after the reset. Every core reset that starts before
   the capture edge is seen this way, so a read is never answered with cleared data and a write is carried
-  out again after such a reset. A write that the core carried out before a reset may be carried out twice,
-  which leaves the same result except for the ``CMD`` register, whose commands then act twice.
+  out again after such a reset. A write that the core carried out before a reset may be carried out up to
+  twice more after the reset, which leaves the same result except for the ``CMD`` register, whose commands
+  then act again.
 * A core reset that starts after the capture edge, up to the edge that raises ``cfg_ack``, may or may not
   be seen. When it is not, the access is acknowledged as carried out before the reset, and the reset then
   clears the register as a reset after ``cfg_ack`` would.
 * A configuration reset returns the port to idle with ``cfg_ack`` and ``cfg_rdata`` 0, and the core drops its
-  acknowledge once it sees ``req`` low. A write already carried out by the core stays done.
+  acknowledge once it sees ``req`` low. A write already carried out by the core stays done. It also clears
+  the held address, write flag and data. With a request held, a configuration reset must not start from one
+  ``cfg_clk`` cycle before a core reset starts until four ``clk`` cycles after the core leaves reset.
 
 Simulation timing
 -----------------

@@ -421,11 +421,12 @@ Reset and the init command start the init sweep, which writes zeros with a full 
 16 table macros, one row of every macro a cycle. With reset released so that cycle c0 is the first cycle
 out of reset (or with the init command carried out in cycle c0 - 1), rows 0 to 127 are loaded into the
 write port registers in cycles c0 to c0 + 127 and stored at E(c0+1) to E(c0+128). The init command also
-clears the region table and the allocation monitor and ends any aging sweep. An init command during an
-init sweep starts it again at row 0.
+clears the region table and the allocation monitor and ends any aging sweep. It wins over a region
+replacement, a monitor change and a monitor trigger of the same cycle, so no aging sweep starts. An init
+command during an init sweep starts it again at row 0.
 
 While the sweep loads rows, resolves are dropped, and an update already in U2 loses its writes. A fetch presented in cycle f is forced when its rows are read from cycle c0 to the last store, that is
-when c0 <= f + 2 <= c0 + 128, and every fetch presented during reset is forced. A forced prediction has ``pred_hit`` low, target 0, provider 0, alternate 0,
+when c0 <= f + 2 <= c0 + 128, and a fetch presented during reset gives no prediction. A forced prediction has ``pred_hit`` low, target 0, provider 0, alternate 0,
 confidence 0, alternate-differs 0 and every useful bit 1. Its indices, tags and checkpoint identifier are
 normal. ``pred_ready`` travels with the prediction: it is high in cycle k when a fetch presented in cycle
 k - 5 would not be forced.
@@ -449,6 +450,10 @@ base table is never aged. The aging command and a monitor trigger are ignored wh
 active. The aging command is not gated by ``CTRL.aging_enable``, and an init command written together
 with it wins.
 
+The init sweep is active in cycles c0 to c0 + 127, in which it loads rows. The aging sweep is active from
+the cycle after its command or trigger up to the cycle in which it takes row 127. ``STATUS``, the dropping
+of resolves and the ignoring of aging commands and triggers use these cycles.
+
 Register port
 -------------
 
@@ -464,7 +469,7 @@ acknowledged. The exact cycle behaviour is in the interface description.
 Register map
 ^^^^^^^^^^^^
 
-Addresses are word addresses. An unlisted address reads 0 and ignores writes. A read has no side effect.
+Addresses are word addresses. An unlisted address reads 0 and ignores writes, and so do the unlisted bits of a register. A read has no side effect.
 
 .. list-table::
    :header-rows: 1
