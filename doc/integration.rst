@@ -16,20 +16,21 @@ Clocks and resets
      - Requirement
    * - ``clk``
      - core clock, 1.176 ns
-     - enters at the south-west corner; the block's tree adds at most 350 ps of insertion delay
+     - Enters at the south-west corner. The block's tree adds at most 350 ps of insertion delay.
    * - ``cfg_clk``
      - register port clock, 5.0 ns
-     - asynchronous to ``clk``; beside ``clk`` on the west edge; the ``clk`` period must be at most 0.3 times the
-       ``cfg_clk`` period (0.235 at the rated clocks), because the register port expects the core to take a
-       request within one ``cfg_clk`` cycle
+     - Asynchronous to ``clk``, and enters beside it on the west edge. The ``clk`` period must be at most 0.3
+       times the ``cfg_clk`` period (0.235 at the rated clocks), because the register port expects the core to
+       take a request within one ``cfg_clk`` cycle.
    * - ``rst_n``
      - core reset, active low
-     - acts at the next ``clk`` rising edge, so ``clk`` must run while it is low; at power-up, hold it low until
-       ``cfg_clk`` has given a rising edge with ``cfg_rst_n`` low; the block synchronizes the release
+     - Acts at the next ``clk`` rising edge, so ``clk`` must run while it is low. At power-up, hold it low until
+       ``cfg_clk`` has given a rising edge with ``cfg_rst_n`` low. The block synchronizes the release.
    * - ``cfg_rst_n``
      - register port reset, active low
-     - acts at the next ``cfg_clk`` rising edge, so ``cfg_clk`` must run while it is low; at power-up, make no
-       register request until ``clk`` has given a rising edge with ``rst_n`` low; the block synchronizes the release
+     - Acts at the next ``cfg_clk`` rising edge, so ``cfg_clk`` must run while it is low. At power-up, make no
+       register request until ``clk`` has given a rising edge with ``rst_n`` low. The block synchronizes the
+       release.
 
 Either reset can be asserted alone. After the core reset the block runs an init sweep of 128 cycles, and
 ``pred_ready`` rises with the first prediction made from initialized tables. Predictions made before then have

@@ -586,8 +586,9 @@ than 24%, which is what the cells grew to global route once hold repair used del
 112.86 um (18,990 um2) with the 1.08 um margin, inside the 19,850 um2 of the outline.
 
 The timing margins are the specification's: 35 ps of setup and 8 ps of hold uncertainty, 5% derates early and late
-on cells and nets, and 10% on the macros, whose only view is typical. The SRAM read (218 ps, 240 ps with its
-derate), slot select, tag compare and priority share the P3 cycle of 1,176 ps.
+on cells and nets, and 10% on the macros' delays and on their setup and hold checks, since their only view
+is typical. The SRAM read (218 ps, 240 ps with its derate), slot select, tag compare and priority share the
+P3 cycle of 1,176 ps.
 
 Floorplan
 ^^^^^^^^^

@@ -92,10 +92,10 @@ reason = "request and acknowledge levels of the four-phase register handshake, t
 [[crossing]]
 scheme = "qualified"
 from = ["cfg_port.addr_q", "cfg_port.wdata_q", "cfg_port.we_q"]
-reason = "address, write flag and data held by the port from before the request rises until the acknowledge returns or a configuration reset clears them, and read by the core only while the synchronized request is high; the clear comes after the core has taken the request as long as the clk period is at most 0.3 times the cfg_clk period and no configuration reset starts from one cfg_clk cycle before a core reset until four clk cycles after the core leaves it (interface, Conventions and Outcomes around resets)"
+reason = "address, write flag and data held by the port from before the request rises until the acknowledge returns or a configuration reset clears them, and read by the core only while the synchronized request is high. The core has taken the request before such a clear as long as the clk period is at most 0.3 times the cfg_clk period and no configuration reset starts from one cfg_clk cycle before a core reset until four clk cycles after the core leaves it (interface, Conventions and Outcomes around resets)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["regs.rdata_q"]
 to = ["cfg_port.capture_q"]
-reason = "read data held by the core while its acknowledge is high, and captured by the port only when the synchronized acknowledge is high; that acknowledge belongs to the port's current request, also after a configuration reset cuts one, as long as the clk period is at most 0.3 times the cfg_clk period, so that the core drops the cut request's acknowledge before the port samples it (interface, Conventions)"
+reason = "read data held by the core while its acknowledge is high, and captured by the port only when the synchronized acknowledge is high. That acknowledge belongs to the port's current request, also after a configuration reset cuts one, as long as the clk period is at most 0.3 times the cfg_clk period, because the core then drops the cut request's acknowledge before the port samples it (interface, Conventions)"
