@@ -213,6 +213,12 @@ proc macro_advance_error {advances targets guards {early_cost 1000}} {
   return $error
 }
 
+# Scale a slow-corner figure to the fast corner by the flop means
+proc at_both_corners {value means} {
+  lassign $means mean fast_mean
+  return [list $value [expr {$value * $fast_mean / $mean}]]
+}
+
 # Find the mean flop arrival at SS and FF
 proc flop_means {} {
   set arrivals [clock_pin_arrivals [lindex [clock_sink_pins] 0]]
@@ -252,8 +258,8 @@ proc feed_macro_buffers {target guard {keep_fitting 0} {refresh {}} {early_cost 
   set block [ord::get_db_block]
   set means [flop_means]
   lassign $means mean fast_mean
-  set targets [list $target [expr {$target * $fast_mean / $mean}]]
-  set guards [list $guard [expr {$guard * $fast_mean / $mean}]]
+  set targets [at_both_corners $target $means]
+  set guards [at_both_corners $guard $means]
   set taps [ungated_taps]
   puts [format "Clock tree: %d ungated buffer nets, flop mean %.0f / %.0f ps, macro targets %.0f / %.0f ps" \
     [llength $taps] $mean $fast_mean {*}$targets]
@@ -534,9 +540,8 @@ proc try_macro_delay {inst kind cell pin means refresh} {
 proc delay_early_macros {target guard refresh} {
   set block [ord::get_db_block]
   set means [flop_means]
-  set scale [expr {[lindex $means 1] / [lindex $means 0]}]
-  set targets [list $target [expr {$target * $scale}]]
-  set guards [list $guard [expr {$guard * $scale}]]
+  set targets [at_both_corners $target $means]
+  set guards [at_both_corners $guard $means]
   set buffers {}
   foreach inst [$block getInsts] {
     if {[regexp {^clock_macro_[0-9]+$} [$inst getName]]} {
@@ -622,9 +627,8 @@ proc macro_clock_error {macro means targets guards} {
 proc settle_macro_flavours {target guard cells} {
   set block [ord::get_db_block]
   set means [flop_means]
-  set scale [expr {[lindex $means 1] / [lindex $means 0]}]
-  set targets [list $target [expr {$target * $scale}]]
-  set guards [list $guard [expr {$guard * $scale}]]
+  set targets [at_both_corners $target $means]
+  set guards [at_both_corners $guard $means]
   set masters {}
   foreach cell $cells {
     set master [[ord::get_db] findMaster $cell]
