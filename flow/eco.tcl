@@ -400,8 +400,35 @@ foreach name [lsort -unique $reroute] {
 }
 puts "ECO: wires of $rerouted nets taken off"
 
+# Set aside the wires of nets whose cells only changed flavour
+# The incremental global route takes the wires off every net of a swapped
+# cell, though its pins stand where they stood. Rerouted in detail, the four
+# long nets of two swapped buffers kept 62 violations in base-17's first round,
+# so those wires are put back after the global route.
+set kept [dict create]
+foreach name $resized {
+  if {$name in $moved} {
+    continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $kept [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $wire detach
+      dict set kept [$net getName] $wire
+    }
+  }
+}
+
 # Route the changed nets globally
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+dict for {name wire} $kept {
+  $wire attach [$block findNet $name]
+}
+puts "ECO: wires of [dict size $kept] nets of swapped cells kept"
 
 # Report the slack before detailed routing
 # Unchanged nets keep their extracted parasitics, and changed ones are
@@ -437,61 +464,43 @@ if {$rerouted == 0 && [design_is_routed]} {
   append_env_var access_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   pin_access {*}$access_arguments
 
-  # Route, and take wires off and route again where the router is stuck
-  # The router can stop on a pin without access of an unchanged net, and then
-  # loses the wires of the nets on that cell. It keeps the wires of unchanged
-  # nets, so a rerouted net that meets them can leave violations that no
-  # iteration clears (62 in the first round of base-17, on the four nets of
-  # two swapped buffers). Either way the wires of the nets named are taken
-  # off, and the route is run again, up to four times in all.
-  set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+  # Route, and take the wires off the nets of a pin without access, then again
+  # The router can still stop on such a pin of an unchanged net. Its wires and
+  # those of the other nets on the same cell are taken off, and the route is run
+  # once more, up to three times.
   for {set attempt 1} {1} {incr attempt} {
-    set stopped [catch {tee -variable text [list detailed_route {*}$arguments]} message]
-    if {$stopped && ![string match *DRT-1231* $message]} {
+    if {![catch {tee -variable text [list detailed_route {*}$arguments]} message]} {
+      break
+    }
+    if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
       error "ECO: detailed routing stopped: $message"
     }
-    if {$stopped} {
-      set names {}
-      foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        # The router prints the database's names, escapes and all.
-        set inst [$block findInst [file dirname $pin_name]]
-        if {$inst eq "NULL"} {
-          error "ECO: no instance for $pin_name"
-        }
-        foreach iterm [$inst getITerms] {
-          if {[$iterm getNet] ne "NULL"} {
-            lappend names [[$iterm getNet] getName]
-          }
-        }
-      }
-      set reason "stopped on a pin without access"
-    } else {
-      set violations [drt::detailed_route_num_drvs]
-      puts "ECO: routing attempt $attempt left $violations violations"
-      if {$violations == 0} {
-        break
-      }
-      set report [open $drc_report]
-      set names [regexp -all -inline {net:(\S+)} [read $report]]
-      close $report
-      set names [lmap {match name} $names {set name}]
-      set reason "left $violations violations"
-    }
-    if {$attempt >= 4} {
-      error "ECO: detailed routing $reason in attempt $attempt, see $drc_report"
-    }
     set cleared 0
-    foreach name [lsort -unique $names] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+    foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      # The router prints the database's names, escapes and all.
+      set inst [$block findInst [file dirname $pin_name]]
+      if {$inst eq "NULL"} {
+        error "ECO: no instance for $pin_name"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
       }
     }
     if {!$cleared} {
-      error "ECO: detailed routing $reason with no wire left to take off"
+      error "ECO: detailed routing stopped on DRT-1231 with no wire left to take off"
     }
-    puts "ECO: routing attempt $attempt $reason, wires of $cleared nets taken off"
+    puts "ECO: routing attempt $attempt stopped on a pin without access, wires of $cleared nets taken off"
+  }
+
+  # Stop on any routing violation or open net
+  set violations [drt::detailed_route_num_drvs]
+  puts "ECO: $violations routing violations"
+  if {$violations > 0} {
+    error "ECO: detailed routing left $violations violations, see $::env(REPORTS_DIR)/6_0_eco_drc.rpt"
   }
 }
 if {![design_is_routed -verbose]} {
