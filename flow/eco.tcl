@@ -243,6 +243,20 @@ proc shift_slack_now {pin} {
 remove_fillers
 set_routing_layers -signal $::env(SIGNAL_ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 global_route -start_incremental
+
+# Set every wire aside while the block is edited
+# The incremental global route takes the wires off every net that an edit
+# touches, a flavour swap's too, though its pins stand where they stood.
+# Rerouted in detail, the four long nets of two swapped buffers kept 62
+# violations through every iteration in base-17's first round.
+set kept [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    $wire detach
+    dict set kept [$net getName] $wire
+  }
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set placement_before [placement_state $block]
 
@@ -385,6 +399,20 @@ foreach name $removed {
 puts [format "ECO: %d cells added, %d resized (%d moved), %d rewired, %d removed" \
   [llength $added] [llength $resized] [llength $moved] [llength $rewired] [llength $removed]]
 
+# Route the changed nets globally, and put the wires back
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set lost 0
+dict for {name wire} $kept {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    odb::dbWire_destroy $wire
+    incr lost
+  } else {
+    $wire attach $net
+  }
+}
+puts "ECO: wires of [dict size $kept] nets put back, $lost of removed nets dropped"
+
 # Take the wires off every net whose pins changed or moved
 set rerouted 0
 foreach name [lsort -unique $reroute] {
@@ -400,36 +428,6 @@ foreach name [lsort -unique $reroute] {
 }
 puts "ECO: wires of $rerouted nets taken off"
 
-# Set aside the wires of nets whose cells only changed flavour
-# The incremental global route takes the wires off every net of a swapped
-# cell, though its pins stand where they stood. Rerouted in detail, the four
-# long nets of two swapped buffers kept 62 violations in base-17's first round,
-# so those wires are put back after the global route.
-set kept [dict create]
-foreach name $resized {
-  if {$name in $moved} {
-    continue
-  }
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [dict exists $kept [$net getName]]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      $wire detach
-      dict set kept [$net getName] $wire
-    }
-  }
-}
-
-# Route the changed nets globally
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-dict for {name wire} $kept {
-  $wire attach [$block findNet $name]
-}
-puts "ECO: wires of [dict size $kept] nets of swapped cells kept"
-
 # Report the slack before detailed routing
 # Unchanged nets keep their extracted parasitics, and changed ones are
 # estimated from their global routes.
@@ -439,8 +437,6 @@ dict for {pin corners} $shift_slack {
 }
 
 # Route in detail, unless every net is still routed
-# The incremental global route takes the wires off the nets of swapped cells
-# too, so the test is the routing itself, not the count of nets taken off.
 if {$rerouted == 0 && [design_is_routed]} {
   puts "ECO: no wire changed, the routing of the source database stands"
 } else {
