@@ -180,12 +180,12 @@ them.
      - Count
    * - M6
      - horizontal
-     - y = 0.016 + 0.256 k, up to 114.960
-     - 450
+     - y = 0.016 + 0.256 k, up to 112.656
+     - 441
    * - M7
      - vertical
-     - x = 0.016 + 0.256 k, up to 171.280
-     - 670
+     - x = 0.016 + 0.256 k, up to 168.208
+     - 658
 
 The openings fall on your M6 and M7 tracks when the block is placed unmirrored (R0) with its origin on a
 multiple of 0.064 um in both directions, since the platform's tracks on both layers start at 0.016 um
