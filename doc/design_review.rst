@@ -153,7 +153,8 @@ A reading of the first signed-off database (the ECO of run base-5) against the r
 findings. Each was traced to its cause in the trials of runs/trials-6.rst and fixed in the flow, except where
 the last column says otherwise. The clean runs of runs/base-7.rst gave two more (DR-22 and DR-23), and
 base-9 to base-11 two more (DR-24 and DR-25, runs/base-10.rst), the release 1.1 work two more (DR-26 and
-DR-27, runs/base-12.rst), and the release 1.2 work two more (DR-28 and DR-29, runs/base-15.rst).
+DR-27, runs/base-12.rst), the release 1.2 work two more (DR-28 and DR-29, runs/base-15.rst), and a reading
+of the constraints against the specification's margins one more (DR-30, runs/base-17.rst).
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +295,19 @@ DR-27, runs/base-12.rst), and the release 1.2 work two more (DR-28 and DR-29, ru
        net up to M7 between them. DR-27's reading of this wire as via-stack jogs at single pins was wrong
        for that half.
      - medium
-     - The loads of each net above the last level can be moved apart at the end of the clock tree stage
-       (``CLOCK_LOAD_GAP``). Off in release 1.2, whose runs were made without it.
+     - The loads of each net above the last level move apart at the end of the clock tree stage
+       (``CLOCK_LOAD_GAP``, 4 um).
      - trial sep1 (runs/base-15.rst): with a gap of 4 um on base-14's clock tree, 32.9 um off M6/M7 after
-       routing, against 68.8 um; the target stays open in signoff/pending
+       routing, against 68.8 um. Base-19 and base-20 (runs/base-17.rst): 50.4 um, spread over many leaf nets,
+       so the target stays open in signoff/pending
+   * - DR-30
+     - The constraints derate the macros' delays by 10% for their typical-only view, but not their library
+       setup and hold checks, which the specification's margin covers too. The worst hold path of base-15 in
+       both modes ends at a macro input with the view's 50 ps hold time and +3.1 ps of slack, which 55 ps
+       would turn into about -1.9 ps.
+     - medium
+     - Both modes derate the macros' checks by 1.10, early and late, since OpenSTA scales a hold check by the
+       early factor. The flow and the ECO read the same constraints, so repair sees the margin from placement
+       on.
+     - base-19 and base-20 (runs/base-17.rst): worst hold +3.5 ps at FF, at a macro input with 55 ps of
+       hold time

@@ -48,24 +48,24 @@ pin and add the block's insertion delay from the model, not a figure of your own
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run base-15
+   * - Figure, run base-19
      - SS
      - FF
    * - insertion delay, latest flop
-     - 311.5 ps
-     - 197.5 ps
+     - 313.0 ps
+     - 197.3 ps
    * - mean flop arrival
-     - 286.0 ps
-     - 175.7 ps
+     - 290.0 ps
+     - 179.7 ps
    * - skew over the flops
-     - 61.8 ps
-     - 44.5 ps
+     - 60.0 ps
+     - 40.9 ps
    * - port registers from the mean
-     - -29.7 to +13 ps
-     - -20 to +21.1 ps
+     - -29.5 to +17 ps
+     - -18.4 to +16 ps
    * - macro clocks ahead of the mean
-     - 14.1 to 35.2 ps
-     - 5.6 to 23.4 ps
+     - 10.8 to 37.5 ps
+     - 5.3 to 25.2 ps
 
 The port budgets above count from the mean flop arrival, so a core register that launches into the block or
 captures from it should see the block's mean arrival as its own clock edge. ``cfg_clk`` enters beside ``clk``
@@ -118,7 +118,7 @@ Power and routing over the block
 --------------------------------
 
 The block's supply pins are its M9 straps, over a mesh on M8 and M9. Fed at those pins with ideal supplies, the
-block's own static IR drop is 1.10% on VDD and 1.00% on VSS (run base-15, 147.8 mW at TT with the
+block's own static IR drop is 1.10% on VDD and 1.00% on VSS (run base-19, 147.8 mW at TT with the
 workload test), and the core level's drop adds to it, so the core grid must keep its own share within the rest
 of the 2% limit. Signals and clocks inside the block use M1 to M7. Every fourth track of M6 and M7 carries no shape of
 the block over its whole area, and the LEF abstract shows those tracks open, so the core can route over the block
@@ -230,7 +230,11 @@ its clock uncertainty, so apply your own.
      - 0.77 V
      - 0 C
 
-The register file macros have only a typical view, which serves all three corners. The kit's extraction
+The register file macros have only a typical view, which serves all three corners. Every path that starts
+or ends at a macro pin is therefore timed with typical macro delays and checks at SS and FF, derated by 10%,
+so the block's setup and hold slack are estimates. In base-19 the worst setup path at SS starts at a checkpoint
+macro's read data (+14.9 ps) and the worst hold path at FF ends at a table macro's write data (+3.5 ps). The
+port arcs of the models pass through no macro. The kit's extraction
 rules describe one process corner, so the three SPEF files hold the same values. Setup times at the
 inputs are negative, because they are counted at the ``clk`` pin and the clock tree's insertion delay is
 longer than the path from an input to its flop. A check compares the three models and fails unless the
@@ -240,8 +244,8 @@ A second check reads each model back and compares its port arcs with the routed 
 same corner: setup and hold at every fetch, history, resolve, redirect and register port input, and clock to
 output at every prediction output and at ``cfg_ack`` and ``cfg_rdata``. The block is timed in a session of its
 own, from the same SPEF and SDC, without derates, and any arc more than 2 ps or 2% apart (whichever is
-larger) fails ``make views``. On runs base-12 and base-15 the worst difference was 1.76 ps, at ``pred_target[23]`` rising
-at the slow corner, against a bound of 7.0 ps.
+larger) fails ``make views``. On run base-19 the worst difference was 1.98 ps, at ``pred_target[23]`` rising at
+the slow corner, against a bound of 7.3 ps.
 
 The LEF and the slow and fast models of the signed-off run are committed in ``views/``, and every sign-off
 run compares them with the ones that ``make views`` has just built, so a change to the block that moves

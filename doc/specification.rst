@@ -704,8 +704,8 @@ them: 34.5 um of base-14's 68.8 um off M6 and M7. The flow can move such loads a
 tree stage (``CLOCK_LOAD_GAP``, in um of width plus height): each load, taken in the order of the names,
 that lies within the gap of the driver or of a load already placed moves away along the axis on which they
 lie farther apart. With a gap of 4 um on base-14's clock tree, 284 pairs within 3 um became 13 after
-legalizing, and the route left 32.9 um off M6 and M7 (trial sep1). It is off in release 1.1, whose runs were
-made without it.
+legalizing, and the route left 32.9 um off M6 and M7 (trial sep1). The flow uses a gap of 4 um, which left
+50.4 um off M6 and M7 in base-19, spread over 46 nets.
 
 The planned trunk and H-tree were built once on the same placement for comparison (runs/trials-6.rst). It
 was 41 ps shorter than the builder's tree as first built (305 against 346 ps at SS), but after the bypass the
@@ -724,7 +724,10 @@ because their budgets count from the mean clock arrival, which routing moved by 
 and base-5, while register-to-register paths move with their own clocks. The flow's final report gives the
 same slack as sign-off once both corners read the extracted parasitics. The ECO times the routed block
 with sign-off's own parasitics and agrees with it within 1 ps, so it repairs setup by threshold swaps, which
-keep every wire, and adds a cell only where a limit itself is missed, with 1 ps in hand. Clock leaf splits
+keep every wire, and adds a cell only where a limit itself is missed, with 1 ps in hand. The incremental global
+route takes the wires off every net that an edit touches, a swapped cell's too, so the ECO sets every wire
+aside while it edits, puts each back after the global route, and then takes off only the wires of nets whose
+pins changed or moved. Clock leaf splits
 in the ECO moved the routed tree by up to 24 ps, so the clock tree stage splits slow leaves before routing
 instead. The ECO runs twice. The first round works on the routed base variant, and the second times the first
 one's routed changes on extracted parasitics, with 3 ps of hold in hand and the latest flop aimed at 348 ps,
@@ -734,8 +737,9 @@ On the placement of the trials, this strategy needs 1,690 hold buffers (172.5 um
 margin needed 6,580 (479.7 um2). Most of them sit on scan links (926) and core port paths (571). The closing runs base-9 and base-10 have 1,498 (150.1 um2): 693 on scan links, 546 on
 core port paths, 256 elsewhere and 3 at macro inputs. With the clock gates as the last level, base-12 has
 1,721 (172.6 um2): 712, 682, 324 and 3, and base-15, with the macros on taps one level up, 1,661 (166.7 um2):
-740, 672, 247 and 2. The macro
-inputs need almost none, because the macro clock advance covers most of their 50 ps hold time.
+740, 672, 247 and 2. Base-19, with the macros' hold checks derated and the trunk loads spread, has 1,738
+(172.5 um2): 749, 700, 286 and 3. The macro inputs need almost none, because the macro clock advance covers
+most of their 55 ps hold time (50 ps in the view, with the 10% margin).
 
 Power grid and yield rules
 ^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -465,3 +465,55 @@ run that changed the design or the flow.
      - 4,339.3
      - 166.10 x 110.70
      - `release-1.2 <release-1.2.rst>`_
+   * - base-17, base-18
+     - commit a3992d3 (macro check margin, trunk loads 4 um apart), clean make signoff in two clones side by side
+     - routed base variant; stopped in the first ECO round with 62 router violations on the nets of two
+       swapped buffers
+     - +1.2 (base)
+     - 0 (base)
+     - +3.9 (base, FF)
+     - 0
+     - 62 in the ECO route
+     -
+     -
+     - 166.10 x 110.70
+     - `base-17 <base-17.rst>`_
+   * - ECO trials on base-17
+     - 258e3ca (route again without the violating nets' wires), 05bbcc6 (keep the swapped cells' wires),
+       80423d9 (set every wire aside during the edits)
+     - the first two left the same 62 violations; 80423d9 needed no detailed route, and base-17 went on to
+       views and sign-off (27 checks passed, rebuilt failed until its views were committed)
+     - +14.9 (eco)
+     - 0 (eco)
+     - +3.5 (eco, FF)
+     - 0
+     - 0 router markers
+     - 36,182
+     - 4,340.1
+     - 166.10 x 110.70
+     - `base-17 <base-17.rst>`_
+   * - base-19, base-20
+     - commit 80423d9, clean make signoff in two clones side by side
+     - routed, two ECO rounds, views, all equal between the two; base-19 signed off once its views were
+       committed
+     - +1.2 (base), +14.9 (eco)
+     - 0 (base), 0 (eco)
+     - +3.9 (base, FF), +3.5 (eco, FF)
+     - 0
+     - 0 router markers
+     - 36,182
+     - 4,340.1
+     - 166.10 x 110.70
+     - `base-17 <base-17.rst>`_
+   * - release-1.3
+     - base-20's build, with base-19's views and record committed
+     - signoff run --release: SIGNOFF PASS
+     - +14.9
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 router markers
+     - 36,182
+     - 4,340.1
+     - 166.10 x 110.70
+     - `release-1.3 <release-1.3.rst>`_
