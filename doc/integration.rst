@@ -118,9 +118,10 @@ Power and routing over the block
 --------------------------------
 
 The block's supply pins are its M9 straps, over a mesh on M8 and M9. Fed at those pins with ideal supplies, the
-block's own static IR drop is 1.10% on VDD and 1.00% on VSS (run base-19, 147.8 mW at TT with the
-workload test), and the core level's drop adds to it, so the core grid must keep its own share within the rest
-of the 2% limit. Signals and clocks inside the block use M1 to M7. Every fourth track of M6 and M7 carries no shape of
+block's own static IR drop is 1.10% on VDD and 1.00% on VSS (run base-19, 147.8 mW at TT with the workload
+test), and the core level's drop adds to it, so the core grid must keep its own share within the rest of the
+2% limit. Both figures are estimates, because the macros' 134.8 mW comes only from their typical Liberty and
+the power stated for each macro in the limits. Signals and clocks inside the block use M1 to M7. Every fourth track of M6 and M7 carries no shape of
 the block over its whole area, and the LEF abstract shows those tracks open, so the core can route over the block
 on them.
 

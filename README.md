@@ -18,17 +18,18 @@ Release 1.3 is the pair of runs base-19 and base-20 ([runs/base-17.rst](runs/bas
 commit 80423d9 from synthesis to the project's checks, in two fresh clones at different paths, side by side at
 8 threads with an empty HOME and nothing run by hand. Their databases are equal at every stage but for the
 clone's folder name, and so are their DEF, netlist, LEF and slow, typical and fast models (the SPEF and GDS
-files differ only in their dates). Base-19's views
-are committed under `views/`, and with them `signoff run --record` on base-19's build gives **SIGNOFF PASS**
-(28 checks), and `signoff run --release` on base-20's build gives **SIGNOFF PASS** (30 checks)
-([runs/release-1.3.rst](runs/release-1.3.rst)).
+files differ only in their dates). Base-19's views are committed under `views/`, and with them `signoff run
+--record` on base-19's build gives **SIGNOFF PASS** (28 checks), and `signoff run --release` on base-20's build
+gives **SIGNOFF PASS** (30 checks) ([runs/release-1.3.rst](runs/release-1.3.rst)).
 
 The register file macros have only a typical view (0.7 V, 25 C), which the flow and sign-off use at SS and FF
 with a 10% derate on the macros' delays and on their setup and hold checks. Every setup and hold figure below
 that rests on a path from or to a macro pin is therefore an estimate, and so is the sign-off verdict as far as
 it rests on those paths. In base-19 both worst paths touch a macro: the worst setup path at SS starts at
 `history.ring[4].bank.macro/rdata_out` and the worst hold path at FF, in both modes, ends at
-`tagged_table[4].channel.low_macro.macro/wdata_in[62]`, whose 50 ps hold time counts as 55 ps.
+`tagged_table[4].channel.low_macro.macro/wdata_in[62]`, whose 50 ps hold time counts as 55 ps. The macros'
+power (134.8 of the 147.8 mW) comes only from their typical Liberty and the power stated for each macro in
+the limits, so the power and the IR drop are estimates too.
 
 Since release 1.2 the constraints give the macros' checks the 10% margin as well (DR-30), the clock tree stage
 moves loads of a trunk net that stand within 4 um of each other apart (DR-29), and the ECO keeps the wires of
@@ -60,7 +61,7 @@ and base-16, [runs/release-1.2.rst](runs/release-1.2.rst)), release 1.1 (base-12
 | Wire on reserved M6/M7 tracks, padding, pin edges, scan shift of 8 chains | pass | pass | | pass |
 | Die | at most 19,850 um2 | 18,990 um2 (168.26 x 112.86 um) | same | same |
 | Hold buffers: scan, port, other, macro | | 749, 700, 286, 3 (1,738, 172.5 um2) | same | 740, 672, 247, 2 (1,661, 166.7 um2) |
-| Power on the workload at TT, total and clock | | 147.8 mW, 3.57 mW | | 147.8 mW, 3.51 mW |
+| Power on the workload at TT, total and clock | | 147.8 mW (estimate), 3.57 mW | | 147.8 mW (estimate), 3.51 mW |
 | Bench runs against the model, RTL and both netlists | all pass | bench 16 of 16 items, gatesim 24 of 24 | | all pass |
 | Mutants caught, all / control | 85% / 70% | 100% / 95% (the one control survivor is equivalent by inspection) | | same |
 | Other sign-off checks | pass | all pass: coverage, equiv, rtl, crossings, electrical, clocks, IR, DRC, LVS, routing, rebuilt views and the rest | | all pass |
